@@ -1,0 +1,495 @@
+Dormagen-WLS specification
+==========================
+
+The write-log shipping engine sits between the host-write front end and the replication
+link of a synchronous-replication storage controller. For every host write it stamps a
+sequence number, finds the newest earlier write that overlaps it, packs that result into a
+log segment for the link, and completes writes to the host in sequence order once the
+link has acknowledged them. It is built on ASAP7 at 1.06 GHz as a top level, ``wls_top``,
+holding eight copies of one hardened partition, the index slice ``wls_slice``.
+
+Ports, formats and registers are given in the interface description. This document
+explains how the engine works, and derives its sizes, budgets and margins.
+
+Operation
+---------
+
+A descriptor enters at the west end, where the sequencer stamps it. The dispatch sends it
+along the spine to one of eight slices, chosen by a hash of its granule. The slice looks
+up the bucket that the hash selects, reports the newest older write that overlaps the new
+block range, and records the new write in the bucket. The result (a record) goes back onto
+the spine, where the return chain merges the eight slices' records into one stream for the
+sealer at the east end. The sealer packs records into segments and sends each segment
+descriptor to the link. The release tracker holds the open segments, takes the link's
+acknowledgments and computes the watermark, the lowest sequence number not yet
+acknowledged. The watermark drives completions to the host and frees index entries in the
+slices.
+
+=================== =========== ====================================================
+Unit                Place       Function
+=================== =========== ====================================================
+sequencer           west end    accepts one descriptor a cycle, stamps the sequence
+                                number, computes slice and bucket, marks malformed
+                                descriptors
+dispatch            west end    sends each descriptor to its slice on credits, keeps
+                                the dispatch floor
+index slice (x8)    partition   input queue, lookup and update, bucket ages, output
+                                on credits, head report
+return chain        spine       a return buffer per slice and one merge point per
+                                column, into the sealer at one record a cycle
+head chain          spine       minimum of the slice heads, column by column
+sealer              east end    CRC-32, seal on count or timeout, segment queue
+release tracker     east end    segment table, acknowledgments, watermark
+completion unit     west end    range completions to the host
+register block      centre      AHB-Lite slave on ``ahb_clk``, core registers and
+                                counters behind a request and acknowledge
+=================== =========== ====================================================
+
+Hash and index entries
+----------------------
+
+The key is ``{volume, granule}`` (40 bits). It is folded into an 11-bit index::
+
+  index = key[10:0] ^ key[21:11] ^ key[32:22] ^ key[39:33]
+
+The low three bits of the index select the slice and the high eight the bucket, so
+consecutive granules rotate over the eight slices. The tag is ``key[39:11]`` (29 bits).
+Tag and index together give the key back, so a tag match within a bucket is exact.
+
+An index entry is 64 bits: valid (bit 63), tag (62:34), first block (33:27), last block
+(26:20) and sequence number (19:0). A bucket row holds eight ways, way *w* at bits
+64w+63 to 64w, striped over four 256 x 128 SRAMs. SRAM *k* holds ways 2k and 2k+1.
+
+A **wildcard** entry is valid with its first block above its last block (written as first
+127, last 0, tag 0). It matches every tag and every block, so any later write to the
+bucket takes it as a dependency. A malformed descriptor never creates an entry, so a valid
+entry with first above last is always a wildcard.
+
+A dependency *d* on a record means that the replica must apply the write only after every
+earlier write up to *d* that overlaps it. A dependency newer than the exact one is still
+safe, so the index may merge entries conservatively.
+
+Index slice
+-----------
+
+Pipeline
+~~~~~~~~
+
+Each slice runs one lookup and update in a two-cycle slot. The SRAMs are single-port, so
+reads are issued on even cycles and writes on odd cycles of a free-running slot toggle.
+
+======= ======= ==========================================================================
+Stage   Cycle   Work
+======= ======= ==========================================================================
+Q               eight-entry input queue behind the registered input port
+RD      r       read of the bucket row issued from the queue head
+RR      r+1     row captured into the row register R; liveness of its ways computed
+UP      r+2     all ways compared, updated row built into U, hit flags and sequence
+                numbers registered (the loop stage)
+WR      r+3     U written to the SRAMs whose ways changed; liveness of U computed;
+                newest hit selected from the registered flags
+OUT     r+4     record into the output FIFO
+======= ======= ==========================================================================
+
+An operation is issued only when the output FIFO (four entries) has room for it, counting
+the operations already in flight, and when the list of unreleased sequence numbers has
+room (below). Once issued, an operation never stalls. The queue frees its entry at issue
+and returns the input credit then.
+
+The next operation reads its row at r+2, before U is written at r+3. When its bucket
+equals the bucket of the last operation that built U, UP takes U instead of R. That
+forwarding is the loop: U, a 2:1 row multiplexer, the way compares, the way choice and the
+row multiplexer back into U, in one cycle. An operation two slots later reads the SRAM
+after the write and needs no forwarding.
+
+Liveness and lookup
+~~~~~~~~~~~~~~~~~~~
+
+A way is **live** when it is valid, its bucket's age is below 2, and bit 19 of its
+sequence number minus the watermark is 0. To keep the subtraction off the loop, the
+liveness bits are computed one cycle ahead: for R in RR, from the SRAM output, and for U
+in WR, each against the watermark of that cycle. A liveness bit that is one cycle old can
+only keep an entry that has just been acknowledged, which is safe.
+
+A way **hits** when it is live and it is a wildcard or its tag matches and its range
+overlaps the new one (entry first at most new last, and new first at most entry last).
+The result is the hit nearest below the operation's own sequence number, that is the
+smallest ``(own - entry) mod 2^20``. Hit flags and sequence numbers are registered at the
+end of UP and the select runs in WR, off the loop.
+
+Placement
+~~~~~~~~~
+
+The new entry (valid, tag, range, own sequence number) takes, in order of preference:
+
+1. the lowest way whose live, same-tag range lies inside the new range (dropping it loses
+   nothing, because any later write that overlaps it also overlaps the new entry);
+2. else the lowest way that is not live;
+3. else the lowest live way of the same tag or a wildcard: a same-tag entry becomes the
+   hull of both ranges with the new sequence number, and a wildcard stays a wildcard
+   with the new sequence number;
+4. else (every way live, all of other tags) way 0 becomes a wildcard with the new
+   sequence number.
+
+Other live same-tag ways that lie inside the new range, and every way that is not live,
+are written back invalid. The rest are unchanged. Rule 4 replaces the stall of the
+original plan. With it a bucket never stalls, so the rate on one hot bucket does not
+depend on the number of ways or on how quickly the link acknowledges. For example, nine
+granules that fold to one bucket (volume 0, granules 2049k for k = 1 to 9, since
+``key[10:0]`` and ``key[21:11]`` are both *k*) written in rotation turn way 0 into a
+wildcard at the ninth write, and every later write merges into it.
+
+A malformed descriptor takes its slot in order without any SRAM access, leaves U, the
+forwarding state and the ages alone, and returns a record without a dependency.
+
+Bucket ages
+~~~~~~~~~~~
+
+Stale entries are handled by a two-bit age per bucket (256 buckets, 512 flip-flops per
+slice) instead of a scrubber, so no SRAM slot is ever taken from traffic. Every age steps
+up, saturating at 2, each time the watermark crosses a multiple of 2^18. A write of the
+bucket sets its age to 0, or to 1 when the watermark crossed a multiple between the cycle
+whose watermark gave the liveness and the write. Reset and a sequence-base write set every
+age to 2, so the SRAMs need no clearing sweep. The ages are clocked from an ungated
+branch, so an idle slice keeps ageing.
+
+The sequencer stops accepting when the next sequence number minus the oldest one not yet
+completed to the host reaches 2^16. Every entry therefore lies less than 2^16 above the
+watermark at the moment its bucket is written. After two crossings the watermark has
+moved at least 2^18 further, so at age 2 every entry of the bucket is below it. With at
+most one crossing it has moved less than 2^19, so bit 19 of the difference still tells
+live from dead entries correctly.
+
+Output and head
+~~~~~~~~~~~~~~~
+
+Records leave in operation order. The slice holds three return credits and sends a record
+(a one-cycle ``out_valid``) only with a credit.
+
+The slice keeps a list of 32 unreleased sequence numbers. An entry is added when a
+descriptor arrives and removed by ``out_release``. The head report is the oldest entry,
+with a valid bit. An operation is issued only when the list holds fewer than 24 entries
+beyond those still in the queue, so the eight input credits can never overflow it.
+
+Return chain and release
+------------------------
+
+Column *c* (0 to 3, west to east) holds slice 2c below the spine and slice 2c+1 above it.
+Each slice has a three-entry return buffer at its column, filled by ``out_valid``. When a
+record leaves the buffer into the chain, the buffer returns the credit to its slice at
+once. Merge point *c* chooses one record per cycle among its through FIFO (records from
+the columns west of it) and its two return buffers, and writes it into the next merge
+point's through FIFO, or after column 3 into the sealer's input FIFO. Every FIFO is three
+deep, with credits back to the merge point that feeds it.
+
+Merge point *c* grants in a repeating order of 2c + 2 turns: 2c turns for the through
+FIFO, then one for slice 2c and one for slice 2c + 1. A turn whose source is empty passes
+to the next source in that order that has a record. Under full load every slice so gets
+one eighth of the sealer's cycles. Records of one slice stay in order.
+
+The sealer counts a record into the filling segment's lowest in the cycle it takes it,
+and then sends a release strobe to the record's slice along the spine. The slice removes
+the record from its unreleased list, which moves its head on. The release is the only
+strobe that waits for the sealer; the return credit is local, so a slice at the far end of
+the chain keeps its rate.
+
+Sealer and segments
+-------------------
+
+The sealer takes one record per cycle. Only one segment fills at a time. The first record
+of a segment takes the segment id at the head of the free list. Each record updates the
+count, the lowest and highest sequence number, the dependency bound (the newest
+dependency among the records) and the CRC-32. A segment is sealed when its count is at
+least SEAL_COUNT, or when the cycles since its first record are at least SEAL_TIMEOUT.
+Both compares are made in every cycle, and the timeout has no off value, so a filling
+segment always seals. The descriptor then goes to a two-entry queue for the link.
+
+The sealer stops taking records when all 32 segments are open, or when the filling
+segment has reached its count and the link queue is full. Its input FIFO then fills, the
+return chain stops, the slices' output ports and queues fill, and the host sees
+``host_desc_ready`` fall.
+
+The sealer's fixed delay is D = 3: a record written into the sealer input FIFO at the
+edge that ends cycle T, which seals its segment at a count of 1 with the link queue empty,
+gives ``link_seg_valid`` high in cycle T + 3.
+
+The link applies a segment after every segment sent before it whose lowest sequence number
+is at or below the new segment's dependency bound, and applies the records of a segment
+in packed order. Every true dependency of a record is an earlier write to the same bucket,
+hence the same slice, and the return chain keeps a slice's records in order. The
+dependency is therefore in the same segment ahead of the record, or in a segment sealed
+and sent earlier, so the link's rule never waits for a later segment. (Waiting for every
+segment that holds any sequence number up to the bound would deadlock: at a seal count
+of 4, with records of two slices interleaved, two segments can each hold a write that the
+other's bound names.)
+
+Release tracker
+---------------
+
+The tracker holds 32 segments, each free, filling, queued (sealed and waiting in the
+link queue) or sent, with an 8-bit generation and its lowest sequence number, and a
+first-in first-out free list of ids (0 to 31 after reset). A segment becomes sent when
+its descriptor is transferred on the link. An acknowledgment is taken only for a sent
+segment whose generation and epoch match. A good one frees the segment, steps its
+generation and puts its id at the tail of the free list. A negative one is counted and
+leaves the segment sent. Any other acknowledgment is dropped and counted, which covers
+early ones (the segment is filling or waiting), duplicates, stale ones (an old
+generation) and those from before a core reset (another epoch). The table is updated in
+one cycle, so an acknowledgment in the next cycle already sees the change.
+
+The epoch in use is a core register written by software. It is not changed by hardware
+and not touched by a fabric reset, and after each core reset the engine stays disabled
+until it is written. Software chooses a value that no acknowledgment still in the link
+can carry. A hardware epoch stepped at each core reset would not be enough: a reset of
+both domains together returns it to its reset value, and an old acknowledgment for
+segment 0, generation 0 would then free the first segment after the reset.
+
+Watermark and completions
+-------------------------
+
+The watermark is the lowest sequence number not yet acknowledged. The tracker takes a
+minimum, relative to the current watermark, over three kinds of input:
+
+* the lowest sequence number of every open segment (filling, waiting or sent);
+* the slice heads, reduced along the spine column by column into one head;
+* the dispatch floor.
+
+In every cycle each stamped sequence number that is not yet acknowledged must be covered
+by at least one input, as the tracker sees it. The hand-overs keep that true. The dispatch
+floor covers a descriptor from stamping until its slice's head report of it has reached
+the tracker. The slice's head covers it until the release, and the sealer releases a
+record only after it is counted in an open segment's lowest. The segment covers it until
+the good acknowledgment. When nothing is pending the floor is the next sequence number,
+so an idle engine completes its last write.
+
+The minimum is pipelined over four stages and the watermark register, so an input
+reaches the watermark five cycles after it is sampled. The filling segment's lowest is
+kept in the sealer and enters the minimum directly; it is copied into the table in the
+cycle the segment seals. A snapshot of its inputs is still a lower bound when the
+pipeline delivers it, because the set of unacknowledged sequence numbers only loses
+members, apart from new ones above every input. The watermark never decreases: a
+candidate behind it is ignored. It reaches the slices and the completion unit through
+registers on the spine. A late watermark only frees entries later.
+
+Each advance of the watermark from w0 to w1, as seen at the west end, produces a
+completion of w0 to w1 - 1. The completion unit shows one completion on the host port and
+keeps it stable while it waits. Later advances merge into a second register by extending
+its last sequence number. The oldest sequence number not yet completed to the host is the
+first of the shown completion, else the first of the waiting one, else the watermark. The
+2^16 window is counted from it, so completions cannot alias however long the host holds
+``host_cpl_ready`` low.
+
+Sequence base
+~~~~~~~~~~~~~
+
+A SEQ_BASE write is taken only when the engine is idle: the watermark equals the next
+sequence number, no completion is shown or waiting, and the sequencer holds nothing. The
+register block first holds ``host_desc_ready`` low and waits for the sequencer to drain,
+then checks idle, and only then sets the next sequence number and the watermark to the
+base and every bucket age to 2. Otherwise the write gets ERROR and nothing changes. A write
+during traffic would otherwise free live entries and complete sequence numbers that were
+never issued.
+
+Latency
+-------
+
+=========== ===========================================================
+Cycle       Point
+=========== ===========================================================
+0           descriptor accepted at the host port
+1           sequence number stamped
+2           dispatch stage on the spine
+3           slice input register and queue
+4 or 5      read issued (waits for an even cycle)
+6 or 7      UP
+7 or 8      WR, newest hit selected
+8 or 9      slice output port
+9 or 10     return buffer
+10 or 11    merge point of the slice's column
+13 or 14    written into the sealer input FIFO, from column 0
+=========== ===========================================================
+
+"Result back at the top" is the record written into the sealer input FIFO. Column 3
+reaches it at cycle 10 or 11 and column 0, three merge points further west, at 13 or 14,
+within the limit of 14 cycles. The testbench measures it at the ports with SEAL_COUNT at 1
+as the cycle in which ``link_seg_valid`` rises, less the acceptance cycle and the sealer's
+fixed delay D = 3.
+
+Rates
+-----
+
+The sustained rate is one descriptor a cycle when writes are spread over the slices, and
+one every two cycles on one hot bucket. The rates are claimed for a link that acknowledges
+every segment within 1,000 cycles. With the 32 segments, a seal count of at least 32 keeps
+every segment busy for that round trip (1,000 records in flight need 32 segments of 32).
+The testbench's link model states the delay and seal count it uses.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` enters at the south centre, runs up the centre channel to the spine and is
+distributed by a trunk along the spine to the eight slice clock pins and the top's
+registers. ``ahb_clk`` clocks only the register block and the synchronizers beside it.
+
+Each reset passes a two-flip-flop synchronizer behind a wrapper with a ``test_mode``
+bypass. The internal core reset is applied asynchronously to the host and link ready and
+valid outputs. All other flip-flops use synchronous reset, because ASAP7's scan flip-flop
+has no reset pin, and every clock gate is forced on while its domain is in reset. Each
+slice gets its reset through a register stage on the spine.
+
+A core reset alone clears every core register: segments, counters, sequence numbers and
+watermark (to 0), configuration registers (to their reset values), and every bucket age
+(to 2). The host and link ports stop as described in the interface description. A fabric
+reset alone resets the AHB side only; the core keeps running with the thresholds, epoch
+and counters it holds.
+
+Register accesses reach the core through a four-phase request and acknowledge, idle on
+both sides after reset. The AHB side holds address, direction and write data in registers
+without reset and raises the request. The core side synchronizes it, takes the held data
+on the synchronized rising request, performs the access in one cycle, holds the read data
+and error flag, and raises the acknowledge. The AHB side completes the transfer on the
+synchronized rising acknowledge and drops the request, and the core drops the acknowledge
+when it sees the request low. Each side ends a transfer when it sees the other side's
+synchronized reset; the AHB side then answers ERROR.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A core reset must reach every core flip-flop through the synchronous distribution (two
+register stages to the slices, then the synchronous reset edge) and must be seen by the
+AHB side, whose synchronizer needs two ``ahb_clk`` edges plus one to act. We therefore ask
+for at least 16 ``core_clk`` cycles and at least 4 ``ahb_clk`` cycles. A fabric reset must
+reset the AHB side (two edges of its synchronizer and one more) and be seen by the core
+side's synchronizer (three ``core_clk`` edges), so it must last at least 4 ``ahb_clk``
+cycles and 4 ``core_clk`` cycles.
+
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Scan flip-flops are swapped in after the floorplan and stitched by location after the
+first global placement. Each slice has two chains. The top has 20 chain ports: 0 to 15
+pass through the slices (slice *k* on chains 2k and 2k+1), 16 to 18 hold core-domain top
+registers and 19 the fabric-domain ones. Reset synchronizer flip-flops stay out of the
+chains, and no chain ends on a synchronizer's first stage. Clock gates are ASAP7 ICG cells
+behind a wrapper, with their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice's four SRAMs (16.72 x 84 um each) stand along the edge away from the spine in
+two facing pairs: SRAM 0 (mirrored, pins to the east), a logic column, SRAM 1 and SRAM 2
+back to back, a logic column, SRAM 3 (pins to the west). Each pin edge faces a logic
+column. Queue, control, ages, newest select and the port registers are in a band along the
+pin edge. The fakeram pins are on M4 along one edge and need about 50 ps of hold
+buffering each, so the halos leave room for about five buffers per input.
+
+The slice is sized for 52% utilization, defined as the standard-cell area, taps included
+and fill and decap excluded, over the slice core less the SRAM footprints, on the routed
+slice. The first outline is about 135 x 105 um: four SRAMs (66.9 um) and two logic
+columns of about 30 um with halos across, and the SRAM height plus the pin band up. The
+outline is fixed at RTL freeze from the trial placement.
+
+Top
+~~~
+
+The die is about 590 x 285 um, near 2:1. The spine, about 45 um tall, runs across the
+middle. Four slices sit below it (R0, pins on their north edge) and four above it (MX,
+pins facing south), with 10 um channels. The sequencer and completion unit sit at the west
+end, the sealer and release tracker at the east end, and the register block in the spine
+above the centre channel, which carries the AHB, test, clock and reset wires from the
+south edge on M5 and M7. Channels hold no standard cells but buffers, with their taps
+placed by script.
+
+The top has no east-west signal layer over the slices (M6 is the slices' own and M7 runs
+north-south), so every east-west wire passes through the spine. The wire budget for the
+cut between two columns:
+
+============================================== ========
+Wires                                          Count
+============================================== ========
+descriptor bus and its slice valids            125
+input credits back to the dispatch             8
+record bus with slice number and valid         141
+merge credits                                  1
+head bus                                       21
+watermark and entry clear                      21
+release strobes                                8
+dispatch floor                                 20
+register block (thresholds, epoch, base,       about 110
+events, status)
+**total**                                      about 455
+============================================== ========
+
+Against that the spine offers about 940 M4 tracks and 700 M6 tracks (45 um at pitches of
+48 and 64 nm), of which roughly 1,000 remain usable beside the standard cells' own wiring.
+
+Layers and rules
+~~~~~~~~~~~~~~~~
+
+============================================== ================ ==================
+Use                                            Slice            Top
+============================================== ================ ==================
+signals                                        M1 to M6         M1 to M7
+clock nets above the final buffer level        M5, M6           M6, M7
+one track in three blocked for chip routes     M6               M7, whole die
+power                                          M1/M2 rails,     M8/M9 grid over
+                                               M5 straps, M6    its own M1 to M6
+                                               stripes as pins  rails and straps
+============================================== ================ ==================
+
+The yield team's rule set is built by a script from the kit's LEF files: the padded cell
+list (every cell with six or more signal pins gets one site on each side), the blocked
+tracks as routing obstructions on every third track, and the clock layer ranges. Blocked
+tracks carry no metal of ours, power included. The slice's M6 stripes are symmetric about
+its horizontal centre line, so mirrored copies land under the same top M8 straps.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Each SRAM is taken as 5 mW: its Liberty gives about 3.0 mW at the core period, and 2.0 mW
+is added. A slice draws about 30 mW (20 mW of SRAM) and the die about 300 mW, or about
+1.7 W/mm2. The top is fed from a C4 bump array on M9, each rail on a 50 um grid with the
+two rails offset by half a pitch, each bump given as the points of its 16 um pad on the
+M9 straps below it. The 3% static drop is shared out, 2.5% to the top and 0.5% to the
+slice, since the drops of the levels add.
+
+Timing budgets
+--------------
+
+At SS, 0.63 V and 100 C the period is 943 ps. Less 28 ps of setup uncertainty, about 40 ps
+of 5% derate and 95 to 115 ps of scan flip-flop overhead, a stage has about 760 ps of logic
+and wire. The SRAM Liberty is typical only, so it is derated by 10%: clock to output
+240 ps and setup 55 ps. The UP loop is budgeted at 450 ps of logic plus 150 ps of wire.
+
+=================== ============================= ===================================
+Interface           Outside share of the period   Delay in the SDC
+=================== ============================= ===================================
+host (west)         40% of 943 ps                 377 ps
+link (east)         55% of 943 ps                 519 ps
+AHB-Lite (south)    45% of 2,500 ps               1,125 ps
+slice ports         70% of 943 ps (the spine's)   660 ps, the slice keeping 283 ps
+=================== ============================= ===================================
+
+Every slice port is registered inside the slice by a flip-flop next to its pin. Hold
+across the boundary leaves room for only about 20 ps of clock offset between the levels
+at the fast corner, so the top tree is aligned to the slice's pin-to-register latency
+within 20 ps there, and the SRAM clock pins hang on the register tree. The core clock skew
+through the hierarchy must stay within 100 ps. The watermark and head paths are
+pipelined, because a late watermark is safe.
+
+The crossings between ``core_clk`` and ``ahb_clk`` are the register request and
+acknowledge (through two-flip-flop synchronizers), their held data (stable while the
+synchronized request or acknowledge is seen), and the two resets. Each is bounded in the
+constraints by a maximum delay of one ``core_clk`` period with clock latency ignored.
+
+Size
+----
+
+The estimates are 25,000 cells per slice at eight ways and 16,000 at the top. The locked
+ceilings are twice these. WAYS is set within 6 to 8 after the first synthesis so that the
+placed count per slice, from the trial placement plus the expected clock-tree and hold
+buffers (three to five on each of the 552 SRAM inputs), comes nearest 25,000. Ways set
+capacity and precision, not the rate, because a full bucket merges.
