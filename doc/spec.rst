@@ -83,11 +83,12 @@ Stage   Cycle   Work
 ======= ======= ==========================================================================
 Q               eight-entry input queue behind the registered input port
 RD      r       read of the bucket row issued from the queue head
-RR      r+1     row captured into the row register R; liveness of its ways computed
-UP      r+2     all ways compared, updated row built into U, hit flags and sequence
-                numbers registered (the loop stage)
-WR      r+3     U written to the SRAMs whose ways changed; liveness of U computed;
-                newest hit selected from the registered flags
+RR      r+1     row captured into the row register R, from the SRAM or from U;
+                per-way flags (live, wildcard, hit, covered, mergeable) computed
+UP      r+2     way choice, updated row built into U, pairwise newest-hit winners
+                registered
+WR      r+3     U written to the SRAMs whose ways changed; newest hit selected from
+                the registered pair winners
 OUT     r+4     record into the output FIFO
 ======= ======= ==========================================================================
 
@@ -96,26 +97,31 @@ the operations already in flight, and when the list of unreleased sequence numbe
 room (below). Once issued, an operation never stalls. The queue frees its entry at issue
 and returns the input credit then.
 
-The next operation reads its row at r+2, before U is written at r+3. When its bucket
-equals the bucket of the last operation that built U, UP takes U instead of R. That
-forwarding is the loop: U, a 2:1 row multiplexer, the way compares, the way choice and the
-row multiplexer back into U, in one cycle. An operation two slots later reads the SRAM
-after the write and needs no forwarding.
+The next operation reads its row at r+2, before U is written at r+3. U is already
+registered at the end of r+2, so when the next operation's bucket equals the bucket of the
+operation in the slot just before it, R captures U instead of the SRAM word at r+3. That
+forwarding is the loop of the plan, but it spans two cycles: U, a 2:1 row multiplexer and
+the way compares into R and the flag registers, then the way choice and the row
+multiplexer back into U. An operation two slots later reads the SRAM after the write and
+needs no forwarding; so does one behind a malformed descriptor, which builds no U.
 
 Liveness and lookup
 ~~~~~~~~~~~~~~~~~~~
 
 A way is **live** when it is valid, its bucket's age is below 2, and bit 19 of its
-sequence number minus the watermark is 0. To keep the subtraction off the loop, the
-liveness bits are computed one cycle ahead: for R in RR, from the SRAM output, and for U
-in WR, each against the watermark of that cycle. A liveness bit that is one cycle old can
-only keep an entry that has just been acknowledged, which is safe.
+sequence number minus the watermark is 0. The liveness is computed in RR, against the
+watermark of that cycle, and a step of the ages that happens in that same cycle already
+counts (the age register shows it only one cycle later). A liveness bit that is one cycle
+old can only keep an entry that has just been acknowledged, which is safe. Every way that
+is not live is written back invalid, whether or not it was valid, so a bucket never keeps
+an unwritten word.
 
 A way **hits** when it is live and it is a wildcard or its tag matches and its range
 overlaps the new one (entry first at most new last, and new first at most entry last).
 The result is the hit nearest below the operation's own sequence number, that is the
-smallest ``(own - entry) mod 2^20``. Hit flags and sequence numbers are registered at the
-end of UP and the select runs in WR, off the loop.
+smallest ``(own - entry) mod 2^20``. The select is split: UP registers the winner of each
+pair of ways, and WR picks among the four pair winners, off the loop. When there is no hit
+the dependency field is 0.
 
 Placement
 ~~~~~~~~~
