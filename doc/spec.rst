@@ -310,14 +310,16 @@ Cycle       Point
 6 or 7      UP
 7 or 8      WR, newest hit selected
 8 or 9      slice output port
-9 or 10     return buffer
-10 or 11    merge point of the slice's column
-13 or 14    written into the sealer input FIFO, from column 0
+9 or 10     return buffer of column 3
+10 or 11    written into the sealer input FIFO, from column 3
+12 or 13    written into the sealer input FIFO, from column 0
 =========== ===========================================================
 
-"Result back at the top" is the record written into the sealer input FIFO. Column 3
-reaches it at cycle 10 or 11 and column 0, three merge points further west, at 13 or 14,
-within the limit of 14 cycles. The testbench measures it at the ports with SEAL_COUNT at 1
+"Result back at the top" is the record written into the sealer input FIFO. The
+descriptor bus reaches columns 0 and 1 straight from the dispatch register and columns 2
+and 3 through one spine register at the centre, so the east slices start one cycle later
+and the west slices' records pass more merge points. The worst case is column 0 at 13
+cycles, one cycle inside the limit of 14. The testbench measures it at the ports with SEAL_COUNT at 1
 as the cycle in which ``link_seg_valid`` rises, less the acceptance cycle and the sealer's
 fixed delay D = 3.
 
