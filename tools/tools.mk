@@ -1,0 +1,26 @@
+# Tools of the flow and their command lines. The level make files use only the
+# RUN_* variables below, so a change of tool stays in this folder.
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# Synthesis: tools/synth.tcl reads the design from the SYNTH_* environment.
+# $(call RUN_SYNTH,OUTDIR)
+SYNTH_THREADS ?= 8
+RUN_SYNTH = SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
+
+# Layout: one session per stage, pinned to its own cores. The stages source the
+# hooks in tools/hooks for reports that only this layout tool gives.
+# $(call RUN_PNR,SCRIPT,LOG)
+PNR_THREADS ?= 8
+PNR_CPUS    ?= 0-7
+RUN_PNR = FLOW_HOOKS=tools/hooks taskset -c $(PNR_CPUS) $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -25 $(2); exit 1; }
+
+# Equivalence of a slice netlist with the RTL.
+# $(call RUN_EQUIV_SLICE,NETLIST,WORKDIR)
+EQUIV_THREADS ?= 8
+RUN_EQUIV_SLICE = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv_slice.sh $(1) $(2)
