@@ -17,7 +17,8 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
 
-.PHONY: help model ci signoff-lock
+.PHONY: help model ci ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice \
+	ci-top-synth ci-early-top
 
 help:
 	@echo "make ci          checks run on every landing (see .ci/run)"
@@ -28,6 +29,37 @@ help:
 model:
 	$(MAKE) -C model
 
-# Landing checks
+# Landing checks: each step's verdict goes into build/ci/, and the last line counts them
+CI_OUT := build/ci
+CI_STEPS := ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice ci-top-synth ci-early-top
+
 ci:
-	bash flow/scripts/ci.sh
+	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT)
+	@for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    echo pass > $(CI_OUT)/$$step.verdict; tail -3 $(CI_OUT)/$$step.log; \
+	  else \
+	    echo fail > $(CI_OUT)/$$step.verdict; tail -25 $(CI_OUT)/$$step.log; \
+	  fi; \
+	done
+	@passed=$$(grep -l pass $(CI_OUT)/*.verdict | wc -l); failed=$$(grep -l fail $(CI_OUT)/*.verdict | wc -l); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Function checks on the RTL at both levels
+ci-signoff-slice:
+	signoff run signoff/wls_slice.toml --only lock,design,bench,mutants
+
+ci-signoff-top:
+	signoff run signoff/wls_top.toml --only lock,design,bench,mutants
+
+# Slice flow through global placement, its checks and equivalence
+ci-slice-flow: ci-slice
+
+ci-early-slice: ci-slice
+	signoff run signoff/wls_slice.toml --early $(SLICE_OUT)/2_global.def
+
+ci-top-synth: top-synth
+
+ci-early-top: $(TOP_NETLIST)
+	signoff run signoff/wls_top.toml --early $(TOP_NETLIST)

@@ -22,7 +22,7 @@ sdc = ["flow/constraints/wls_slice_shift.sdc"]
 # Every slice port is registered beside its pin; the spine keeps 70% of the period
 [[timing.port]]
 name = "*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_pct = [0, 70]
 output_pct = [0, 70]
 driver = "BUFx2_ASAP7_75t_R"

@@ -1,0 +1,103 @@
+# wls_slice: synthesis, floorplan and placement. Included by the project Makefile
+# after tools/tools.mk; every stage writes its database and DEF into SLICE_OUT.
+
+# Kit
+FLOW_HOME     ?= /opt/orfs/flow
+KIT           ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB       := $(KIT)/lib/NLDM
+KIT_FLAVOURS  ?= LVT RVT
+KIT_TECH_LEF  := $(KIT)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEFS := $(foreach vt,$(KIT_FLAVOURS),$(KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
+KIT_SRAM_LEF  := $(KIT)/lef/fakeram_256x128.lef
+KIT_SRAM_LIB  := $(KIT_LIB)/fakeram_256x128.lib
+kit_libs = $(foreach vt,$(KIT_FLAVOURS),\
+	$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+KIT_SLOW_LIBS := $(strip $(call kit_libs,SS) $(KIT_SRAM_LIB))
+KIT_FAST_LIBS := $(strip $(call kit_libs,FF) $(KIT_SRAM_LIB))
+KIT_RC        := $(KIT)/setRC.tcl
+KIT_TRACKS    := $(KIT)/openRoad/make_tracks.tcl
+
+# Design
+SLICE_OUT       ?= build/wls_slice
+SLICE_RTL       ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_FUNC_SDC  := flow/constraints/wls_slice_func.sdc
+SLICE_SHIFT_SDC := flow/constraints/wls_slice_shift.sdc
+SLICE_NETLIST   := $(SLICE_OUT)/synth/wls_slice.v
+SLICE_SCRIPTS   := flow/scripts/rules.tcl flow/scripts/flow_util.tcl flow/scripts/slice_dont_use.tcl
+
+slice_env = FLOW_SCRIPTS=flow/scripts SLICE_OUT=$(SLICE_OUT) SLICE_NETLIST=$(SLICE_NETLIST) \
+	SLICE_SDC=$(SLICE_FUNC_SDC) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEFS="$(KIT_CELL_LEFS)" \
+	KIT_SRAM_LEF=$(KIT_SRAM_LEF) KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_FAST_LIBS="$(KIT_FAST_LIBS)" \
+	KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS)
+
+.PHONY: slice-synth slice-floorplan slice-global slice-place slice-abstract slice-image \
+	slice-check ci-slice
+
+# Synthesis
+slice-synth: $(SLICE_NETLIST)
+$(SLICE_NETLIST): $(call hashed,$(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synth.tcl)
+	mkdir -p $(@D)
+	SYNTH_TOP=wls_slice SYNTH_SOURCES="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_FUNC_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(KIT_SLOW_LIBS)" \
+	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)" \
+	$(call RUN_SYNTH,$(@D))
+
+# Floorplan: outline, SRAMs, pins, rule set, taps, supply grid, scan flip-flops
+slice-floorplan: $(SLICE_OUT)/1_floorplan.odb
+$(SLICE_OUT)/1_floorplan.odb: $(SLICE_NETLIST) $(call hashed,$(SLICE_SCRIPTS) flow/scripts/slice_floorplan.tcl \
+		flow/scripts/slice_pdn.tcl flow/scripts/slice_scan_swap.tcl)
+	mkdir -p $(SLICE_OUT)/logs
+	$(slice_env) $(call RUN_PNR,flow/scripts/slice_floorplan.tcl,$(SLICE_OUT)/logs/1_floorplan.log)
+
+# Global placement and scan stitching
+slice-global: $(SLICE_OUT)/2_global.odb
+$(SLICE_OUT)/2_global.odb: $(SLICE_OUT)/1_floorplan.odb $(call hashed,flow/scripts/slice_global.tcl $(SLICE_SCRIPTS) \
+		flow/scripts/slice_scan_stitch.tcl flow/scripts/slice_open.tcl flow/scripts/slice_checks.tcl)
+	$(slice_env) STAGE_IN=$< $(call RUN_PNR,flow/scripts/slice_global.tcl,$(SLICE_OUT)/logs/2_global.log)
+
+# Repair and detailed placement
+slice-place: $(SLICE_OUT)/3_place.odb
+$(SLICE_OUT)/3_place.odb: $(SLICE_OUT)/2_global.odb $(call hashed,flow/scripts/slice_place.tcl $(SLICE_SCRIPTS) \
+		flow/scripts/slice_open.tcl flow/scripts/slice_checks.tcl)
+	$(slice_env) STAGE_IN=$< $(call RUN_PNR,flow/scripts/slice_place.tcl,$(SLICE_OUT)/logs/3_place.log)
+
+# Floorplan and scan targets
+slice-check: $(SLICE_OUT)/3_place.odb
+	$(slice_env) CHECK_DB=$< CHECK_STAGE=placed \
+	$(call RUN_PNR,flow/scripts/check_floorplan.tcl,$(SLICE_OUT)/logs/check_floorplan.log)
+
+# Abstract for the top: LEF, and one timing view per corner, each in a session of
+# its own, from constraints without the driving cells
+slice-abstract: $(SLICE_OUT)/abstract/wls_slice.lef $(SLICE_OUT)/abstract/wls_slice_slow.lib \
+	$(SLICE_OUT)/abstract/wls_slice_fast.lib
+$(SLICE_OUT)/abstract/wls_slice.sdc: $(call hashed,$(SLICE_FUNC_SDC))
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $(SLICE_FUNC_SDC) > $@
+$(SLICE_OUT)/abstract/wls_slice.lef: $(SLICE_OUT)/3_place.odb $(call hashed,flow/scripts/slice_abstract.tcl)
+	mkdir -p $(@D)
+	$(slice_env) STAGE_IN=$< VIEW=lef \
+	$(call RUN_PNR,flow/scripts/slice_abstract.tcl,$(SLICE_OUT)/logs/abstract_lef.log)
+$(SLICE_OUT)/abstract/wls_slice_%.lib: $(SLICE_OUT)/3_place.odb $(SLICE_OUT)/abstract/wls_slice.sdc \
+		$(call hashed,flow/scripts/slice_abstract.tcl)
+	$(slice_env) STAGE_IN=$< VIEW=$* SLICE_SDC=$(SLICE_OUT)/abstract/wls_slice.sdc \
+	$(call RUN_PNR,flow/scripts/slice_abstract.tcl,$(SLICE_OUT)/logs/abstract_$*.log)
+
+# Picture of the placed slice
+slice-image: $(SLICE_OUT)/wls_slice_placed.png
+$(SLICE_OUT)/wls_slice_placed.png: $(SLICE_OUT)/3_place.odb $(call hashed,flow/scripts/slice_image.tcl)
+	$(slice_env) IMAGE_DEF=$(SLICE_OUT)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/scripts/slice_image.tcl > $(SLICE_OUT)/logs/image.log 2>&1
+
+# CI: synthesis, the flow through global placement with its checks in both modes,
+# the floorplan and scan targets, and equivalence of the placed netlist with the RTL
+ci-slice: $(SLICE_OUT)/2_global.odb
+	$(slice_env) STAGE_IN=$< SLICE_SDC=$(SLICE_SHIFT_SDC) \
+	$(call RUN_PNR,flow/scripts/slice_mode_check.tcl,$(SLICE_OUT)/logs/check_shift.log)
+	$(slice_env) CHECK_DB=$< CHECK_STAGE=global \
+	$(call RUN_PNR,flow/scripts/check_floorplan.tcl,$(SLICE_OUT)/logs/check_global.log)
+	SLICE_RTL="$(SLICE_RTL)" KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" SLICE_STAGES=$(SLICE_OUT)/synth/stages \
+	$(call RUN_EQUIV_SLICE,$(SLICE_OUT)/2_global.v,$(SLICE_OUT)/equiv)
