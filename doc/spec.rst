@@ -396,9 +396,20 @@ buffering each, so the halos leave room for about five buffers per input.
 
 The slice is sized for 52% utilization, defined as the standard-cell area, taps included
 and fill and decap excluded, over the slice core less the SRAM footprints, on the routed
-slice. The first outline is about 135 x 105 um: four SRAMs (66.9 um) and two logic
-columns of about 30 um with halos across, and the SRAM height plus the pin band up. The
-outline is fixed at RTL freeze from the trial placement.
+slice. The plan's first outline of about 135 x 105 um placed the trial netlist at only
+36%, so the outline was derived again from the placed cells:
+
+* Width: four SRAMs (4 x 16.72 = 66.88 um) and two logic columns of 25.9 um, rounded up
+  to whole sites, 118.692 um.
+* Height: the SRAM height (84 um) plus a 15.36 um band for the queue, control, ages and
+  port registers, rounded up to the first whole number of rows (0.27 um) at which the M6
+  tracks lie symmetric about the centre line, so that the supply stripes of a mirrored
+  copy fall on the same nets: 368 rows, 99.36 um.
+
+The trial placement fills 44.9% of the area outside the SRAMs (2,772 um2 of cells and taps
+over 6,175 um2), which leaves about seven points for the clock tree, the hold buffers at
+the SRAM inputs and repair before the 52% of the routed slice. The outline is fixed at RTL
+freeze.
 
 Top
 ~~~
@@ -496,8 +507,24 @@ constraints by a maximum delay of one ``core_clk`` period with clock latency ign
 Size
 ----
 
-The estimates are 25,000 cells per slice at eight ways and 16,000 at the top. The locked
-ceilings are twice these. WAYS is set within 6 to 8 after the first synthesis so that the
-placed count per slice, from the trial placement plus the expected clock-tree and hold
-buffers (three to five on each of the 552 SRAM inputs), comes nearest 25,000. Ways set
+The plan estimated 25,000 cells per slice at eight ways and 16,000 at the top, and the
+locked ceilings are twice these. WAYS may be set within 6 to 8 after the first synthesis so
+that the placed count per slice, from the trial placement plus the expected clock-tree and
+hold buffers (three to five on each of the 552 SRAM inputs), comes nearest 25,000. Ways set
 capacity and precision, not the rate, because a full bucket merges.
+
+================================ ============= =============================================
+Count                            Cells         Source
+================================ ============= =============================================
+slice, synthesized, 8 ways       13,617        first synthesis (4,547 flip-flops)
+slice, synthesized, 7 and 6 ways 12,217 and    trial syntheses of the slice alone
+                                 11,483
+slice, placed, 8 ways            15,236        trial placement, plus 1,476 taps
+slice, expected when routed      17,000 to     placed count plus 1,700 to 2,800 hold and
+                                 18,000        clock-tree buffers
+================================ ============= =============================================
+
+Even at eight ways the slice comes out well below the estimate, so WAYS stays at 8, the
+largest legal value, and the planned size is corrected to about 18,000 cells per slice
+instead of padding the design. The estimate had assumed wider compare logic than the split
+pipeline needs.
