@@ -526,5 +526,4 @@ slice, expected when routed      17,000 to     placed count plus 1,700 to 2,800 
 
 Even at eight ways the slice comes out well below the estimate, so WAYS stays at 8, the
 largest legal value, and the planned size is corrected to about 18,000 cells per slice
-instead of padding the design. The estimate had assumed wider compare logic than the split
-pipeline needs.
+instead of padding the design.
