@@ -24,3 +24,14 @@ RUN_PNR = FLOW_HOOKS=tools/hooks taskset -c $(PNR_CPUS) $(PNR) -threads $(PNR_TH
 # $(call RUN_EQUIV_SLICE,NETLIST,WORKDIR)
 EQUIV_THREADS ?= 8
 RUN_EQUIV_SLICE = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv_slice.sh $(1) $(2)
+
+# ----------------------------------------------------------------------------
+# Simulator runs of the project's own checks (tests/checks.mk)
+# $(call RUN_SIM_RTL,FILE_LIST,TOP,LOG) and $(call RUN_SIM_GATES,FILE_LIST,TOP,LOG)
+# The design's assertions are left out: from an unknown start they fire before the
+# reset reaches them, and the testbench checks them.
+SIM_THREADS ?= 4
+SIM_OPTIONS = --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	--no-assert --timescale 1ns/1ps
+RUN_SIM_RTL   = $(SIM) sim $(SIM_OPTIONS) -f $(1) --top $(2) > $(3) 2>&1
+RUN_SIM_GATES = $(SIM) sim $(SIM_OPTIONS) -nospecify -f $(1) --top $(2) > $(3) 2>&1
