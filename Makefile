@@ -16,6 +16,7 @@ FORCE:
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
+include tests/checks.mk
 
 .PHONY: help model ci ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice \
 	ci-top-synth ci-early-top
@@ -31,7 +32,8 @@ model:
 
 # Landing checks: each step's verdict goes into build/ci/, and the last line counts them
 CI_OUT := build/ci
-CI_STEPS := ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice ci-top-synth ci-early-top
+CI_STEPS := ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice ci-top-synth ci-early-top \
+	xcheck-slice scan-slice
 
 ci:
 	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT)
