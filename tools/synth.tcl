@@ -17,8 +17,10 @@ foreach lef $::env(SYNTH_LEFS) {
 
 # Cells the layout must not get from synthesis
 # DFFHQx4 and the falling-edge flops have no scan twin, SDF* are swapped in after
-# the floorplan, and the xp and x1p sizes are left out to ease routing.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
+# the floorplan, and the xp and x1p sizes are left out to ease routing. The flip-flop
+# with an asynchronous clear stays available for the reset synchronizers, which are
+# kept out of the scan chains.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H} -per_port
 
 # Registers keep their names, polarity and count for the equivalence check
