@@ -1,5 +1,5 @@
 # Top level: eight hardened slices on a central spine
-include = "signoff/wls_top.limits.toml"
+include = ["signoff/wls_top.limits.toml", "signoff/wls_top_bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -25,6 +25,35 @@ sdc = ["flow/constraints/wls_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/wls_top_shift.sdc"]
+
+# Scan ports in functional mode, with the host's share, as for an at-speed capture
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Clock and reset pins
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Shift mode: every port at the host's share of the 10 ns shift clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
 
 [[inserted]]
 hold = { scan_en = 0 }
