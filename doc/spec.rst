@@ -414,9 +414,12 @@ freeze.
 Top
 ~~~
 
-The die is about 590 x 285 um, near 2:1. The spine, about 45 um tall, runs across the
-middle. Four slices sit below it (R0, pins on their north edge) and four above it (MX,
-pins facing south), with 10 um channels. The sequencer and completion unit sit at the west
+The die follows from the slice outline: four slices (4 x 118.692 um) with three 10 um
+channels and 10.7 um margins across, and two slices (2 x 99.36 um), a spine of 44.9 um
+and margins of about 15 um up, 525.312 x 273.780 um (1.92:1). The spine runs across the
+middle from y = 114.48 to 159.41 um. Four slices sit below it (R0, pins on their north
+edge) and four above it (MX, pins facing south), with channels of 10.0 to 10.5 um; the
+centre channel runs from x = 257.80 to 267.84 um. The sequencer and completion unit sit at the west
 end, the sealer and release tracker at the east end, and the register block in the spine
 above the centre channel, which carries the AHB, test, clock and reset wires from the
 south edge on M5 and M7. Channels hold no standard cells but buffers, with their taps
@@ -444,6 +447,9 @@ events, status)
 
 Against that the spine offers about 940 M4 tracks and 700 M6 tracks (45 um at pitches of
 48 and 64 nm), of which roughly 1,000 remain usable beside the standard cells' own wiring.
+The budget counts the buses that pass a cut. Units that straddle a cut add local wires of
+their own, which the global route absorbs; the spine budget report of the top flow counts
+both, and the global route must end without overflow.
 
 Layers and rules
 ~~~~~~~~~~~~~~~~
@@ -463,7 +469,8 @@ The yield team's rule set is built by a script from the kit's LEF files: the pad
 list (every cell with six or more signal pins gets one site on each side), the blocked
 tracks as routing obstructions on every third track, and the clock layer ranges. Blocked
 tracks carry no metal of ours, power included. The slice's M6 stripes are symmetric about
-its horizontal centre line, so mirrored copies land under the same top M8 straps.
+its horizontal centre line, so mirrored copies land on the same nets. The top joins them
+through minimum-width M7 straps on free tracks, which the M8/M9 mesh feeds by via stacks.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
