@@ -101,3 +101,97 @@ ci-slice: $(SLICE_OUT)/2_global.odb
 	$(call RUN_PNR,flow/scripts/check_floorplan.tcl,$(SLICE_OUT)/logs/check_global.log)
 	SLICE_RTL="$(SLICE_RTL)" KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" SLICE_STAGES=$(SLICE_OUT)/synth/stages \
 	$(call RUN_EQUIV_SLICE,$(SLICE_OUT)/2_global.v,$(SLICE_OUT)/equiv)
+
+# Back end: clock tree, routing, final database and GDS, views for the top, audit
+KIT_TYP_LIBS := $(strip $(call kit_libs,TT) $(KIT_SRAM_LIB))
+KIT_CELL_GDS := $(foreach vt,$(KIT_FLAVOURS),$(KIT)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+KIT_LAYER_MAP := $(KIT)/KLayout/asap7.lyt
+SLICE_FINAL := $(SLICE_OUT)/final
+
+# Settings by stage (ps)
+CTS_MAX_SKEW       ?= 25
+SETUP_SLACK_MARGIN ?= 10
+HOLD_SLACK_MARGIN  ?= 10
+
+slice_back_env = $(slice_env) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+	SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)
+
+.PHONY: slice-cts slice-route slice-final slice-views slice-audit slice-audit-broken slice-picture \
+	slice-signoff
+
+# Clock tree, then setup and hold repair at both corners
+slice-cts: $(SLICE_OUT)/4_cts.odb
+$(SLICE_OUT)/4_cts.odb: $(SLICE_OUT)/3_place.odb $(call hashed,flow/scripts/slice_cts.tcl \
+		flow/scripts/slice_open_corners.tcl $(SLICE_SCRIPTS) $(wildcard tools/hooks/slice_cts_*.tcl))
+	$(slice_back_env) STAGE_IN=$< $(call RUN_PNR,flow/scripts/slice_cts.tcl,$(SLICE_OUT)/logs/4_cts.log)
+
+# Global route, repair on its wires, detailed route
+slice-route: $(SLICE_OUT)/5_route.odb
+$(SLICE_OUT)/5_route.odb: $(SLICE_OUT)/4_cts.odb $(call hashed,flow/scripts/slice_route.tcl \
+		flow/scripts/slice_open_corners.tcl $(SLICE_SCRIPTS) $(wildcard tools/hooks/slice_route_*.tcl))
+	$(slice_back_env) STAGE_IN=$< $(call RUN_PNR,flow/scripts/slice_route.tcl,$(SLICE_OUT)/logs/5_route.log)
+
+# Fill, final database, DEF, netlist, parasitics and GDS
+KIT_RC_RULES := $(KIT)/rcx_patterns.rules
+slice-final: $(SLICE_FINAL)/wls_slice.gds
+$(SLICE_FINAL)/wls_slice.gds: $(SLICE_OUT)/5_route.odb $(call hashed,flow/scripts/slice_finish.tcl \
+		flow/scripts/def_to_gds.py flow/scripts/slice_open_corners.tcl $(SLICE_SCRIPTS))
+	mkdir -p $(SLICE_FINAL)
+	$(slice_back_env) STAGE_IN=$< SLICE_FINAL=$(SLICE_FINAL) KIT_RC_RULES=$(KIT_RC_RULES) \
+	KIT_LAYER_MAP=$(KIT_LAYER_MAP) KIT_CELL_GDS="$(KIT_CELL_GDS)" \
+	$(call RUN_PNR,flow/scripts/slice_finish.tcl,$(SLICE_OUT)/logs/6_final.log)
+
+# Views for the top from the routed slice: the LEF abstract, and one timing view per
+# corner, each in a session of its own, from constraints without the driving cells
+SLICE_VIEWS := $(SLICE_FINAL)/wls_slice.lef $(foreach corner,slow fast typical,$(SLICE_FINAL)/wls_slice_$(corner).lib)
+slice-views: $(SLICE_VIEWS)
+$(SLICE_FINAL)/wls_slice_views.sdc: $(call hashed,$(SLICE_FUNC_SDC))
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $(SLICE_FUNC_SDC) > $@
+$(SLICE_FINAL)/wls_slice.lef: $(SLICE_FINAL)/wls_slice.gds $(call hashed,flow/scripts/slice_views.tcl)
+	$(slice_back_env) STAGE_IN=$(SLICE_OUT)/6_final.odb SLICE_FINAL=$(SLICE_FINAL) VIEW=lef \
+	$(call RUN_PNR,flow/scripts/slice_views.tcl,$(SLICE_OUT)/logs/7_view_lef.log)
+$(SLICE_FINAL)/wls_slice_%.lib: $(SLICE_FINAL)/wls_slice.gds $(SLICE_FINAL)/wls_slice_views.sdc \
+		$(call hashed,flow/scripts/slice_views.tcl)
+	$(slice_back_env) STAGE_IN=$(SLICE_OUT)/6_final.odb SLICE_FINAL=$(SLICE_FINAL) VIEW=$* \
+	KIT_TYP_LIBS="$(KIT_TYP_LIBS)" SLICE_SDC=$(SLICE_FINAL)/wls_slice_views.sdc \
+	$(call RUN_PNR,flow/scripts/slice_views.tcl,$(SLICE_OUT)/logs/7_view_$*.log)
+
+# Audit of the routed slice: clock trunks on their layers, nothing on a blocked track,
+# every listed cell padded
+slice_audit_env = FLOW_SCRIPTS=flow/scripts AUDIT_LEVEL=slice \
+	AUDIT_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)"
+slice-audit: $(SLICE_FINAL)/wls_slice.gds $(call hashed,flow/scripts/audit.tcl)
+	$(slice_audit_env) AUDIT_DEF=$(SLICE_FINAL)/wls_slice.def \
+	$(call RUN_PNR,flow/scripts/audit.tcl,$(SLICE_OUT)/logs/audit.log)
+	@grep '^audit:' $(SLICE_OUT)/logs/audit.log
+
+# The audit must fail on a copy of the routed slice with one M6 wire moved onto the
+# nearest blocked track below it (every third track from the first)
+SLICE_BROKEN := $(SLICE_OUT)/audit_broken/wls_slice.def
+slice-audit-broken: $(SLICE_FINAL)/wls_slice.gds $(call hashed,flow/scripts/audit.tcl)
+	mkdir -p $(dir $(SLICE_BROKEN))
+	awk '/^TRACKS Y .* LAYER M6 ;/ { start = $$3; step = $$7 } \
+	  /^NETS/ { nets = 1 } \
+	  nets && !moved && match($$0, /NEW M6 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/) { \
+	    split(substr($$0, RSTART, RLENGTH), word, " "); \
+	    blocked = start + int((word[5] - start) / (3 * step)) * 3 * step; \
+	    sub("\\( " word[4] " " word[5] " \\)", "( " word[4] " " blocked " )"); \
+	    moved = 1; print "moved to the blocked track at " blocked ": " $$0 > "/dev/stderr" } \
+	  { print }' $(SLICE_FINAL)/wls_slice.def > $(SLICE_BROKEN)
+	if ( $(slice_audit_env) AUDIT_DEF=$(SLICE_BROKEN) \
+	    $(call RUN_PNR,flow/scripts/audit.tcl,$(SLICE_OUT)/logs/audit_broken.log) ) > /dev/null; then \
+	  echo "audit passed a layout with a wire on a blocked track"; exit 1; fi
+	grep -q 'on the blocked M6 track' $(SLICE_OUT)/logs/audit_broken.log
+	@grep '^audit:' $(SLICE_OUT)/logs/audit_broken.log
+
+# Picture of the routed slice
+slice-picture: doc/images/wls_slice.png
+doc/images/wls_slice.png: $(SLICE_FINAL)/wls_slice.gds $(call hashed,flow/scripts/slice_image.tcl)
+	mkdir -p $(@D)
+	$(slice_env) IMAGE_DEF=$(SLICE_FINAL)/wls_slice.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/scripts/slice_image.tcl > $(SLICE_OUT)/logs/picture.log 2>&1
+
+# Whole sign-off of the routed slice, after its audit
+slice-signoff: slice-audit slice-views
+	signoff run signoff/wls_slice.toml
