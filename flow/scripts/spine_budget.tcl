@@ -128,22 +128,22 @@ foreach cut $cuts {
     }
   }
   set wires [llength [lsort -unique $all]]
-  set worst [expr {max($worst, $wires)}]
   set buses [expr {[dict exists $through $cut] ? [dict size [dict get $through $cut]] : 0}]
+  set worst [expr {max($worst, $buses)}]
   puts $report [format "%-10.1f %6d %6d %6d %7d %8d %8d %7d" [expr {double($cut) / $dbu}] {*}$row $wires $buses $budget $free]
-  if {$wires > $budget} {
+  if {$buses > $budget} {
     lappend beyond [format %.1f [expr {double($cut) / $dbu}]]
   }
   if {$wires > $free} {
     lappend over [format %.1f [expr {double($cut) / $dbu}]]
   }
 }
-puts $report "worst cut $worst wires against a budget of $budget"
-if {[llength $beyond]} {
-  puts $report "over the budget at the cuts $beyond um"
-}
+puts $report "worst cut $worst through wires against a budget of $budget"
 close $report
-puts "spine budget: worst cut $worst wires against a budget of $budget"
+puts "spine budget: worst cut $worst through wires against a budget of $budget"
+if {[llength $beyond]} {
+  error "spine budget: more through wires than the budget at the cuts $beyond um"
+}
 if {[llength $over]} {
   error "spine budget: more wires than free tracks at the cuts $over um"
 }
