@@ -268,8 +268,8 @@ record only after it is counted in an open segment's lowest. The segment covers 
 the good acknowledgment. When nothing is pending the floor is the next sequence number,
 so an idle engine completes its last write.
 
-The minimum is pipelined over four stages and the watermark register, so an input
-reaches the watermark five cycles after it is sampled. The filling segment's lowest is
+The minimum is pipelined over five stages and the watermark register, so an input
+reaches the watermark six cycles after it is sampled. The filling segment's lowest is
 kept in the sealer and enters the minimum directly; it is copied into the table in the
 cycle the segment seals. A snapshot of its inputs is still a lower bound when the
 pipeline delivers it, because the set of unacknowledged sequence numbers only loses

@@ -29,10 +29,11 @@ module wls_dispatch (
   // Floor length K. A descriptor is on the bus in cycle d and in the slice input register
   // in d+1 (columns 0 and 1) or d+2 (columns 2 and 3, behind the spine register). The
   // slice shows it in head_seq one cycle after its input register. The column's head
-  // stage adds one register and the chain 3-c more, so the head reaches the tracker in
-  // d+6 at worst (column 0). The floor counts the descriptor in cycles d to d+K-1 and
-  // reaches the tracker two registers later, covering it there up to d+K+1. K = 4 is the
-  // least that covers d+5, and we use 8 to leave 4 cycles of margin.
+  // stage adds two registers (the slice heads, then the chain value) and the chain 3-c
+  // more, so the head reaches the tracker in d+7 at worst (column 0). The floor counts the
+  // descriptor in cycles d to d+K-1 and reaches the tracker two registers later, covering
+  // it there up to d+K+1. K = 5 is the least that covers d+6, and we use 8 to leave 3
+  // cycles of margin.
   localparam int FLOOR_CYCLES = 8;
 
   logic [3:0]              credits [8];

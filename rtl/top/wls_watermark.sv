@@ -1,13 +1,14 @@
 // Release watermark. The lowest sequence number of the filling segment and of every sealed
 // one, the head chain and the dispatch floor are taken as offsets from the current
-// watermark and reduced to their minimum over four register stages; the watermark then
+// watermark and reduced to their minimum over five register stages; the watermark then
 // moves up to that candidate, never down. A sequence base load sets it directly and
 // empties the pipeline.
 //
-// A candidate that is a few cycles old is still a safe lower bound. Each sequence number
-// that is unacknowledged now was either unacknowledged when the snapshot was taken, and so
-// was covered by one of its inputs, or was stamped since, and so is at or above the floor
-// of that snapshot. All inputs are sampled in one cycle, because coverage passes between
+// A candidate that is a few cycles old is still a safe lower bound, and the depth of the
+// pipeline only decides how late the watermark moves. Each sequence number that is
+// unacknowledged now was either unacknowledged when the snapshot was taken, and so was
+// covered by one of its inputs, or was stamped since, and so is at or above the floor of
+// that snapshot. All inputs are sampled in one cycle, because coverage passes between
 // them: a record enters the filling segment's lowest in the cycle it is taken, several
 // cycles before its release strobe clears it from the slice head, and a segment's lowest
 // moves into the table at the same edge that it seals.
@@ -30,6 +31,12 @@ module wls_watermark (
 
   function automatic logic [19:0] lesser(input logic [19:0] a, input logic [19:0] b);
     return (a < b) ? a : b;
+  endfunction
+
+  // three compares side by side
+  function automatic logic [19:0] least(input logic [19:0] a, input logic [19:0] b,
+                                        input logic [19:0] c);
+    return (a <= b && a <= c) ? a : lesser(b, c);
   endfunction
 
   // Offsets from the watermark; an empty input reads as the farthest offset
@@ -75,32 +82,43 @@ module wls_watermark (
     second_base <= first_base;
   end
 
-  // Overall minimum
-  logic [19:0] minimum;
-  logic [19:0] third_base;
+  // Halves of the table
+  logic [1:0][19:0] half_minimum;
+  logic [19:0]      edge_third;
+  logic [19:0]      third_base;
 
   always_ff @(posedge core_clk) begin
-    minimum    <= lesser(lesser(lesser(quarter_minimum[0], quarter_minimum[1]),
-                                lesser(quarter_minimum[2], quarter_minimum[3])),
-                         edge_second);
+    for (int h = 0; h < 2; h++) begin
+      half_minimum[h] <= lesser(quarter_minimum[2 * h], quarter_minimum[2 * h + 1]);
+    end
+    edge_third <= edge_second;
     third_base <= second_base;
+  end
+
+  // Overall minimum
+  logic [19:0] minimum;
+  logic [19:0] fourth_base;
+
+  always_ff @(posedge core_clk) begin
+    minimum     <= least(half_minimum[0], half_minimum[1], edge_third);
+    fourth_base <= third_base;
   end
 
   // Candidate
   logic [19:0] candidate;
 
   always_ff @(posedge core_clk) begin
-    candidate <= third_base + minimum;
+    candidate <= fourth_base + minimum;
   end
 
   // Stage valids, cleared by reset and by a base load
-  logic [3:0] stage_valid;
+  logic [4:0] stage_valid;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n || base_load) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:0], 1'b1};
+      stage_valid <= {stage_valid[3:0], 1'b1};
     end
   end
 
@@ -114,7 +132,7 @@ module wls_watermark (
       wm_seq <= '0;
     end else if (base_load) begin
       wm_seq <= base_seq;
-    end else if (stage_valid[3] && !behind) begin
+    end else if (stage_valid[4] && !behind) begin
       wm_seq <= candidate;
     end
   end
