@@ -235,7 +235,9 @@ Register rules
 * An EPOCH write sets the epoch carried in segments, completions and expected in
   acknowledgments, and enables the engine. Software must choose an epoch that no
   acknowledgment still in the link can carry, for example by stepping its own copy at
-  every core reset.
+  every core reset. An EPOCH write while the engine is already enabled gets ERROR and
+  changes nothing, because the acknowledgments of segments already sent would then carry
+  the old epoch and never free them.
 * A counter read returns the value at the core cycle in which the request is taken, before
   any increment in that cycle. A register write takes effect in the cycle after it is
   taken.

@@ -106,7 +106,9 @@ module wls_core_regs (
         SEAL_COUNT_ADDRESS: access_error = (held_wdata[7:0] == 8'd0);
         SEAL_TIMEOUT_ADDRESS: access_error = (held_wdata[15:0] == 16'd0);
         SEQ_BASE_ADDRESS: access_error = !idle;
-        EPOCH_ADDRESS: access_error = 1'b0;
+        // A new epoch while enabled would strand every sent segment, whose
+        // acknowledgments then carry the old one, so it is taken only after reset.
+        EPOCH_ADDRESS: access_error = enabled;
         default: access_error = 1'b1;
       endcase
     end else begin
