@@ -159,8 +159,10 @@ whose watermark gave the liveness and the write. Reset and a sequence-base write
 age to 2, so the SRAMs need no clearing sweep. The ages are clocked from an ungated
 branch, so an idle slice keeps ageing.
 
-The sequencer stops accepting when the next sequence number minus the oldest one not yet
-completed to the host reaches 2^16. Every entry therefore lies less than 2^16 above the
+The sequencer accepts a descriptor that will take sequence number *s* only while *s*
+minus the oldest sequence number not yet completed to the host, as it stood two cycles
+earlier, is below 2^16. The oldest value never decreases, so at most 2^16 numbers are ever
+outstanding; when the host takes a completion, acceptance reopens two cycles later. Every entry therefore lies less than 2^16 above the
 watermark at the moment its bucket is written. After two crossings the watermark has
 moved at least 2^18 further, so at age 2 every entry of the bucket is below it. With at
 most one crossing it has moved less than 2^19, so bit 19 of the difference still tells

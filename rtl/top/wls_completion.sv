@@ -77,9 +77,22 @@ module wls_completion (
     end
   end
 
-  assign cpl_data           = {4'd0, shown_epoch, shown_last, shown_first};
-  assign oldest_undelivered = cpl_valid ? shown_first : watermark;
-  assign busy               = cpl_valid || pending_valid;
+  // The oldest undelivered sequence number is registered, so that the window subtraction in
+  // the sequencer starts from a flip-flop. It then lags by a cycle, but it never decreases,
+  // and a stale value is lower and only closes the window earlier, which is safe. A base load
+  // sets it together with the watermark.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      oldest_undelivered <= 20'd0;
+    end else if (base_load) begin
+      oldest_undelivered <= base_seq;
+    end else begin
+      oldest_undelivered <= cpl_valid ? shown_first : watermark;
+    end
+  end
+
+  assign cpl_data = {4'd0, shown_epoch, shown_last, shown_first};
+  assign busy     = cpl_valid || pending_valid;
 
   stable_while_waiting : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     (cpl_valid && !cpl_ready) |=> (cpl_valid && $stable(cpl_data)));

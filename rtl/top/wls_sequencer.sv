@@ -1,8 +1,8 @@
 // Sequencer at the west end. Host descriptors enter a two-entry skid buffer, so that
-// host_desc_ready can come straight from a register. The oldest entry is stamped with the
-// next sequence number when the window to the oldest undelivered completion is open and
-// the dispatch can send it. Slice number and malformed mark are worked out on entry to
-// keep the stamping cycle short.
+// host_desc_ready can come straight from a register, and the window to the oldest
+// undelivered completion is applied there, on the number each descriptor will take. The
+// oldest entry is stamped with the next sequence number when the dispatch can send it.
+// Slice number and malformed mark are worked out on entry to keep the stamping cycle short.
 module wls_sequencer (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -42,7 +42,7 @@ module wls_sequencer (
   logic [1:0]  count;
   logic [1:0]  count_next;
   logic        push;
-  logic        window_open;
+  logic [19:0] accept_seq;
   logic        window_next;
   logic [19:0] distance;
   logic [2:0]  slice;
@@ -61,17 +61,22 @@ module wls_sequencer (
   end
 
   // stamp
-  assign stamp_valid = (count != 2'd0) && window_open;
+  assign stamp_valid = (count != 2'd0);
   assign stamp_slice = entry_slice[read_index];
   assign stamp_data  = {entry_malformed[read_index], next_seq, entry_data[read_index]};
 
-  // window to the oldest undelivered completion
-  assign distance = next_seq - oldest_undelivered;
+  // Window, counted from the number the next accepted descriptor takes (accept_seq, the
+  // next sequence number plus the skid entries). The oldest undelivered value comes from a
+  // register in the completion unit and is a cycle older again when host_ready is used, so a
+  // descriptor that takes s is accepted in cycle t only if s minus the oldest undelivered
+  // value of cycle t-2 is below 2^16. That value never decreases, so the window can close
+  // early but never lets more than 2^16 numbers be outstanding.
+  assign distance = accept_seq - oldest_undelivered;
 
   always_comb begin
     if (base_load) begin
       window_next = 1'b1;
-    end else if (stamp_take) begin
+    end else if (push) begin
       window_next = (distance[19:16] == 4'd0) && (distance[15:0] != 16'hFFFF);
     end else begin
       window_next = (distance[19:16] == 4'd0);
@@ -87,7 +92,7 @@ module wls_sequencer (
       read_index   <= 1'b0;
       count        <= 2'd0;
       host_ready   <= 1'b0;
-      window_open  <= 1'b1;
+      accept_seq   <= 20'd0;
       next_seq     <= 20'd0;
       ev_desc      <= 1'b0;
       ev_malformed <= 1'b0;
@@ -100,11 +105,16 @@ module wls_sequencer (
       end
       count       <= count_next;
       host_ready  <= enabled && !base_hold && window_next && (count_next <= 2'd1);
-      window_open <= window_next;
       if (base_load) begin
-        next_seq <= base_seq;
-      end else if (stamp_take) begin
-        next_seq <= next_seq + 20'd1;
+        accept_seq <= base_seq;
+        next_seq   <= base_seq;
+      end else begin
+        if (push) begin
+          accept_seq <= accept_seq + 20'd1;
+        end
+        if (stamp_take) begin
+          next_seq <= next_seq + 20'd1;
+        end
       end
       ev_desc      <= stamp_take;
       ev_malformed <= stamp_take && entry_malformed[read_index];

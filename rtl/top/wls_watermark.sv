@@ -12,6 +12,14 @@
 // them: a record enters the filling segment's lowest in the cycle it is taken, several
 // cycles before its release strobe clears it from the slice head, and a segment's lowest
 // moves into the table at the same edge that it seals.
+//
+// The offsets are taken against registered copies of the watermark, one cycle old, to keep
+// the fanout of wm_seq off the first stage. The watermark never decreases, so every input
+// that is still unacknowledged lies at or above the copy as well as the watermark, and the
+// 2^16 window keeps it far less than 2^19 above either. The offsets from the copy therefore
+// order those inputs as offsets from the watermark would, and the copy plus the least offset
+// gives back the least input. An input that the watermark passed in the last cycle can now
+// win, but its candidate is behind and is dropped, which only delays the advance.
 module wls_watermark (
   input  logic              core_clk,
   input  logic              rst_n,
@@ -39,19 +47,30 @@ module wls_watermark (
     return (a <= b && a <= c) ? a : lesser(b, c);
   endfunction
 
-  // Offsets from the watermark; an empty input reads as the farthest offset
+  // Watermark copies, one per quarter of the table and one for the other inputs
+  logic [3:0][19:0] quarter_base;
+  logic [19:0]      edge_base;
+
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < 4; q++) begin
+      quarter_base[q] <= base_load ? base_seq : wm_seq;
+    end
+    edge_base <= base_load ? base_seq : wm_seq;
+  end
+
+  // Offsets from the copies; an empty input reads as the farthest offset
   logic [31:0][19:0] entry_offset;
   logic [19:0]       filling_offset;
   logic [19:0]       head_offset;
   logic [19:0]       floor_offset;
 
   for (genvar i = 0; i < 32; i++) begin : g_offset
-    assign entry_offset[i] = sealed_entries[i] ? lowest_seq[i] - wm_seq : 20'hFFFFF;
+    assign entry_offset[i] = sealed_entries[i] ? lowest_seq[i] - quarter_base[i / 8] : 20'hFFFFF;
   end
 
-  assign filling_offset = filling ? filling_lowest - wm_seq : 20'hFFFFF;
-  assign head_offset    = head_valid ? head_seq - wm_seq : 20'hFFFFF;
-  assign floor_offset   = floor_seq - wm_seq;
+  assign filling_offset = filling ? filling_lowest - edge_base : 20'hFFFFF;
+  assign head_offset    = head_valid ? head_seq - edge_base : 20'hFFFFF;
+  assign floor_offset   = floor_seq - edge_base;
 
   // Snapshot and pairs
   logic [15:0][19:0] pair_minimum;
@@ -65,7 +84,7 @@ module wls_watermark (
     end
     filling_first <= filling_offset;
     edge_first    <= lesser(head_offset, floor_offset);
-    first_base    <= wm_seq;
+    first_base    <= edge_base;
   end
 
   // Quarters of the table
