@@ -65,8 +65,9 @@ Port                    Dir   Bits  Description
 ======================= ===== ===== ==============================================
 
 ``host_desc_ready`` is low while the engine is disabled, while a sequence-base write
-takes effect, and while the next sequence number minus the oldest sequence number not yet
-completed to the host has reached 2^16.
+takes effect, and while the sequence number that the next descriptor would take, minus the
+oldest sequence number not yet completed to the host as it stood two cycles earlier, has
+reached 2^16. At most 2^16 writes are therefore outstanding at any time.
 
 Write descriptor (96 bits):
 
