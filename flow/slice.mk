@@ -148,7 +148,8 @@ slice-views: $(SLICE_VIEWS)
 $(SLICE_FINAL)/wls_slice_views.sdc: $(call hashed,$(SLICE_FUNC_SDC))
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $(SLICE_FUNC_SDC) > $@
-$(SLICE_FINAL)/wls_slice.lef: $(SLICE_FINAL)/wls_slice.gds $(call hashed,flow/scripts/slice_views.tcl)
+$(SLICE_FINAL)/wls_slice.lef: $(SLICE_FINAL)/wls_slice.gds $(call hashed,flow/scripts/slice_views.tcl \
+		tools/hooks/slice_views_lef.tcl)
 	$(slice_back_env) STAGE_IN=$(SLICE_OUT)/6_final.odb SLICE_FINAL=$(SLICE_FINAL) VIEW=lef \
 	$(call RUN_PNR,flow/scripts/slice_views.tcl,$(SLICE_OUT)/logs/7_view_lef.log)
 $(SLICE_FINAL)/wls_slice_%.lib: $(SLICE_FINAL)/wls_slice.gds $(SLICE_FINAL)/wls_slice_views.sdc \
