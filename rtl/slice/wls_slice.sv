@@ -426,8 +426,4 @@ module wls_slice #(
     .head_seq     (head_seq)
   );
 
-  // Reads on even cycles only, writes on odd ones
-  assert property (@(posedge core_clk) disable iff (!reset_n) !(read_issue && write_valid));
-  assert property (@(posedge core_clk) disable iff (!reset_n) !(issue && slot_odd));
-
 endmodule

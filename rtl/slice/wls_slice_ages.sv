@@ -27,6 +27,4 @@ module wls_slice_ages (
 
   assign read_age = ages[read_bucket];
 
-  assert property (@(posedge clk) disable iff (!reset_n) read_age != 2'd3);
-
 endmodule

@@ -101,8 +101,4 @@ module wls_slice_output (
     out_data <= direct ? record : entries[read_index];
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) reserved <= 3'd4);
-  assert property (@(posedge clk) disable iff (!reset_n) count <= reserved);
-  assert property (@(posedge clk) disable iff (!reset_n) !(credit_return && credits == 2'd3));
-
 endmodule

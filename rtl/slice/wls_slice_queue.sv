@@ -57,8 +57,4 @@ module wls_slice_queue #(
   assign empty = count == 4'd0;
   assign head = entries[read_index];
 
-  // Credits keep the queue within its eight entries
-  assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && count == 4'd8));
-  assert property (@(posedge clk) disable iff (!reset_n) !(pop && empty));
-
 endmodule

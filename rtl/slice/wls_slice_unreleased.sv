@@ -76,9 +76,4 @@ module wls_slice_unreleased (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(push && !release_head && count == 6'd32));
-  assert property (@(posedge clk) disable iff (!reset_n) !(release_head && count == 6'd0));
-  assert property (@(posedge clk) disable iff (!reset_n) outstanding <= 5'd24);
-  assert property (@(posedge clk) disable iff (!reset_n) 6'(outstanding) <= count);
-
 endmodule

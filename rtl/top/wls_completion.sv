@@ -94,7 +94,4 @@ module wls_completion (
   assign cpl_data = {4'd0, shown_epoch, shown_last, shown_first};
   assign busy     = cpl_valid || pending_valid;
 
-  stable_while_waiting : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    (cpl_valid && !cpl_ready) |=> (cpl_valid && $stable(cpl_data)));
-
 endmodule

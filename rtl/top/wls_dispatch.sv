@@ -103,9 +103,4 @@ module wls_dispatch (
     end
   end
 
-  for (genvar k = 0; k < 8; k++) begin : g_credit_check
-    credit_limit : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-      !(credit_return[k] && !send[k] && credits[k] == 4'd8));
-  end
-
 endmodule

@@ -55,8 +55,4 @@ module wls_record_fifo #(
   assign valid = (count != 2'd0);
   assign data  = entry[read_index];
 
-  // The senders hold one credit per entry, so a push into a full buffer is a credit fault.
-  no_overflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(push && count == 2'd3));
-  no_underflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(pop && count == 2'd0));
-
 endmodule

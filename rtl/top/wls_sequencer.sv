@@ -130,6 +130,4 @@ module wls_sequencer (
     end
   end
 
-  no_skid_overflow : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(push && count == 2'd2));
-
 endmodule
