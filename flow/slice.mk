@@ -34,7 +34,7 @@ slice_env = FLOW_SCRIPTS=flow/scripts SLICE_OUT=$(SLICE_OUT) SLICE_NETLIST=$(SLI
 	KIT_SRAM_LEF=$(KIT_SRAM_LEF) KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_FAST_LIBS="$(KIT_FAST_LIBS)" \
 	KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS)
 
-.PHONY: slice-synth slice-floorplan slice-global slice-place slice-abstract slice-image \
+.PHONY: slice-synth slice-floorplan slice-global slice-place slice-image \
 	slice-check ci-slice
 
 # Synthesis
@@ -69,22 +69,6 @@ $(SLICE_OUT)/3_place.odb: $(SLICE_OUT)/2_global.odb $(call hashed,flow/scripts/s
 slice-check: $(SLICE_OUT)/3_place.odb
 	$(slice_env) CHECK_DB=$< CHECK_STAGE=placed \
 	$(call RUN_PNR,flow/scripts/check_floorplan.tcl,$(SLICE_OUT)/logs/check_floorplan.log)
-
-# Abstract for the top: LEF, and one timing view per corner, each in a session of
-# its own, from constraints without the driving cells
-slice-abstract: $(SLICE_OUT)/abstract/wls_slice.lef $(SLICE_OUT)/abstract/wls_slice_slow.lib \
-	$(SLICE_OUT)/abstract/wls_slice_fast.lib
-$(SLICE_OUT)/abstract/wls_slice.sdc: $(call hashed,$(SLICE_FUNC_SDC))
-	mkdir -p $(@D)
-	sed '/set_driving_cell/d' $(SLICE_FUNC_SDC) > $@
-$(SLICE_OUT)/abstract/wls_slice.lef: $(SLICE_OUT)/3_place.odb $(call hashed,flow/scripts/slice_abstract.tcl)
-	mkdir -p $(@D)
-	$(slice_env) STAGE_IN=$< VIEW=lef \
-	$(call RUN_PNR,flow/scripts/slice_abstract.tcl,$(SLICE_OUT)/logs/abstract_lef.log)
-$(SLICE_OUT)/abstract/wls_slice_%.lib: $(SLICE_OUT)/3_place.odb $(SLICE_OUT)/abstract/wls_slice.sdc \
-		$(call hashed,flow/scripts/slice_abstract.tcl)
-	$(slice_env) STAGE_IN=$< VIEW=$* SLICE_SDC=$(SLICE_OUT)/abstract/wls_slice.sdc \
-	$(call RUN_PNR,flow/scripts/slice_abstract.tcl,$(SLICE_OUT)/logs/abstract_$*.log)
 
 # Picture of the placed slice
 slice-image: $(SLICE_OUT)/wls_slice_placed.png

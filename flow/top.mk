@@ -9,8 +9,8 @@ TOP_STAGE_INPUTS   := flow/scripts/rules.tcl flow/scripts/flow_util.tcl flow/scr
 	$(TOP_FUNC_SDC)
 TOP_PLACE_DENSITY  ?= 0.40
 
-# The slices are black boxes with the abstract's LEF and slow Liberty
-SLICE_ABSTRACT     ?= build/wls_slice/abstract
+# The slices are black boxes with the routed slice's LEF and slow Liberty
+SLICE_ABSTRACT     ?= build/wls_slice/final
 SLICE_ABSTRACT_LEF := $(SLICE_ABSTRACT)/wls_slice.lef
 SLICE_ABSTRACT_LIB := $(SLICE_ABSTRACT)/wls_slice_slow.lib
 
