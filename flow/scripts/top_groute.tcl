@@ -5,8 +5,11 @@ source $::env(FLOW_SCRIPTS)/top_read.tcl
 set_routing_layers -signal M2-M7
 rules::clock_layers top
 # A fifth of every layer is held back for the detailed router. The kit's
-# usual quarter left single M2 edges over capacity beside the slice pins.
+# usual quarter left single M2 edges over capacity beside the slice pins, and
+# M2 keeps only 10% back for the same reason once the slices' pins moved to
+# their routed places.
 set_global_routing_layer_adjustment M2-M7 0.20
+set_global_routing_layer_adjustment M2 0.10
 
 global_route -verbose \
   -guide_file $::env(TOP_OUT)/4_groute.guide \
