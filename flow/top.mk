@@ -66,6 +66,8 @@ $(TOP_OUT)/reports/spine_budget.rpt: $(TOP_OUT)/4_groute.odb $(call hashed,flow/
 	$(top_env) STAGE_IN=$< $(call RUN_PNR,flow/scripts/spine_budget.tcl,$(TOP_OUT)/logs/spine_budget.log)
 
 # Picture of the placed top
+# The committed picture doc/images/wls_top.png is this file, copied by hand after a
+# placement that a run record describes.
 top-image: $(TOP_OUT)/wls_top_placed.png
 $(TOP_OUT)/wls_top_placed.png: $(TOP_OUT)/3_place.odb $(call hashed,flow/scripts/top_image.tcl)
 	$(top_env) IMAGE_DEF=$(TOP_OUT)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
