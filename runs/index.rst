@@ -1,0 +1,29 @@
+Runs
+====
+
+One line per run that decided something. Timing is at the slow corner (SS) for setup and
+the fast corner (FF) for hold, with 5% derates and the limits' uncertainty; before the
+clock tree the clocks are ideal. Area is the standard-cell area with taps, SRAMs and
+slices left out. A dash means the stage did not give the figure.
+
+========================== ========= ======== ========= ======== ========= ===== ========= ==========================
+Run                        Level     Stage    WNS (ps)  TNS (ps) Hold (ps) Ovfl  DRC       Area (um2)
+========================== ========= ======== ========= ======== ========= ===== ========= ==========================
+plan outline 135 um        slice     placed   0         0        --        --    --        2,772 (35.6%)
+derived outline 118.7 um   slice     placed   0 (+42)   0        +16.7     --    --        2,772 (44.9%)
+back end, run 4            slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+top, density 0.55          top       placed   -55.7     --       --        --    --        --
+top, density 0.40          top       placed   -36.9     -777.7   +51       --    --        5,657
+top, density 0.40          top       groute   -48.0     -1,064   --        0     --        5,657
+top, timing fixes 1        top       placed   -71.2     -2,150   --        --    --        --
+top, timing fixes 2        top       placed   -11.1     -11.1    --        --    --        --
+top, routed slice views    top       placed   -27.8     -67.9    +42.9     --    --        see record
+top, routed slice views    top       groute   0         0        --        0     --        see record
+========================== ========= ======== ========= ======== ========= ===== ========= ==========================
+
+Records:
+
+* :doc:`slice_trial_placement`: the slice outline derived from the first placement.
+* :doc:`wls_slice_backend`: the slice from clock tree to its first whole sign-off.
+* :doc:`top_trial_placement`: the top's density and fence, and the RTL paths it showed.
+* :doc:`top_timing_closure`: the RTL changes that closed placed timing at the top.
