@@ -46,8 +46,10 @@ While the core domain is in reset, ``host_desc_ready``, ``link_ack_ready``,
 port takes a transfer in the cycle in which reset asserts. After a core reset the engine
 stays disabled (``host_desc_ready`` low) until the EPOCH register is written.
 
-While the fabric domain is in reset, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and
-no transfer is performed. A fabric reset alone leaves the core running with the
+While the fabric domain is in reset, ``ahb_hreadyout`` is high and no transfer is
+performed. A transfer offered while the internal fabric reset is still asserted, which
+lasts two ``ahb_clk`` edges beyond ``ahb_rst_n``, gets the two-cycle ERROR response, even
+where that response runs past the end of the reset. A fabric reset alone leaves the core running with the
 thresholds, epoch and counters it holds.
 
 Host front end (west edge)
@@ -277,9 +279,7 @@ Fabric reset during a SEQ_BASE hold              The base is loaded if the hold 
                                                  first, otherwise nothing changes
 ================================================ ======================================
 
-A transfer offered in the last ``ahb_clk`` cycle of a fabric reset, or in the first cycle
-after ``ahb_rst_n`` rises, while the internal reset is still being released, gets ERROR and
-is not performed. A transfer to a core register offered while STATUS bit 0 is set gets
+A transfer to a core register offered while STATUS bit 0 is set gets
 ERROR; that bit clears two or three ``ahb_clk`` cycles after the core's reset ends.
 
 Slice ports (``wls_slice``)

@@ -122,8 +122,15 @@ module wls_ahb_slave (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       // Our reset ends up to two edges after the fabric's, so a master may offer a transfer
-      // at the last edge of it. That transfer gets ERROR instead of a silent OKAY.
-      state <= transfer_offered ? ERROR_FIRST : IDLE;
+      // in its last cycles. That transfer gets the whole two-cycle ERROR instead of a silent
+      // OKAY, even where the response runs past the end of our reset.
+      if (state == ERROR_FIRST) begin
+        state <= ERROR_SECOND;
+      end else if (transfer_offered && (state != ERROR_SECOND)) begin
+        state <= ERROR_FIRST;
+      end else begin
+        state <= IDLE;
+      end
       request <= 1'b0;
       transfer_address <= '0;
       transfer_write <= 1'b0;
@@ -207,9 +214,10 @@ module wls_ahb_slave (
   end
 
   // Bus outputs. The reset gates them directly, so the bus sees an idle slave from the
-  // moment reset asserts rather than from the next clock edge.
-  assign ahb_hreadyout = ready || !rst_n;
-  assign ahb_hresp = rst_n && ((state == ERROR_FIRST) || (state == ERROR_SECOND));
+  // moment reset asserts rather than from the next clock edge; only an ERROR response
+  // already under way is carried through.
+  assign ahb_hreadyout = ready || (!rst_n && (state != ERROR_FIRST));
+  assign ahb_hresp = (state == ERROR_FIRST) || (state == ERROR_SECOND);
   assign ahb_hrdata = read_data & {32{rst_n}};
 
 endmodule
