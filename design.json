@@ -70,7 +70,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload_spread"
+      "+test=workload_spread",
+      "+test=hot",
+      "+test=latency",
+      "+test=registers",
+      "+test=acks",
+      "+test=seal",
+      "+test=backpressure",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=reset_transfer"
     ]
   },
   "spec": "doc/spec.rst",

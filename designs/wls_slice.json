@@ -59,7 +59,15 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload_spread"
+      "+test=workload_spread",
+      "+test=hot",
+      "+test=latency",
+      "+test=registers",
+      "+test=acks",
+      "+test=seal",
+      "+test=backpressure",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=reset_transfer"
     ]
   },
   "spec": "doc/spec.rst",
