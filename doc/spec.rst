@@ -536,3 +536,44 @@ slice, expected when routed      17,000 to     placed count plus 1,700 to 2,800 
 Even at eight ways the slice comes out well below the estimate, so WAYS stays at 8, the
 largest legal value, and the planned size is corrected to about 18,000 cells per slice
 instead of padding the design.
+
+Verification
+------------
+
+The reference model (``tb/wls_ref_pkg.sv``) mirrors the index rules above: hash,
+liveness, placement with merges and the wildcard, and the newest-hit select. The
+self-checking testbench drives only the top's ports and checks every segment descriptor,
+completion, acknowledgment outcome and register access against it. Where the watermark
+makes liveness depend on timing, the bench checks bounds instead of the exact dependency:
+the reported dependency must name an earlier write to the same bucket, lie below the
+record's own sequence number, and be at least the newest overlapping write of the same
+key that was not yet acknowledged.
+
+============================ =============================================================
+Run                          What it shows
+============================ =============================================================
+``test=workload_spread``     random and sequential granules at one descriptor a cycle,
+                             link acknowledging within 6 to 20 cycles; the spread rate
+``test=hot``                 one bucket: identical, appended and overlapping ranges,
+                             eleven tags in one bucket, malformed descriptors between;
+                             the hot rate
+``test=latency``             single descriptors to each slice at both slot parities, seal
+                             count 1; the result latency
+``test=registers``           every register, every ERROR case, sequence base while idle
+                             and busy, the 2^20 wrap
+``test=acks``                acknowledgments out of order, early, duplicate (also back
+                             to back), stale, from another epoch, negative
+``test=seal``                seal by count and by timeout, threshold and timeout changes
+                             in each state of a filling segment, all 32 segments open
+``test=backpressure``        host ready held low through the 2^16 window, link stalls
+``test=resets``              each reset alone in mid-traffic, both together, at the
+                             minimum lengths, from a random start, with an access in the
+                             first cycle after each reset ends
+``test=reset_transfer``      each reset alone and both in every cycle of a register
+                             write and a counter read
+============================ =============================================================
+
+The protocol models (``make model``) check the message rules and the slice pipeline at
+their smallest colliding sizes; ``model/README.rst`` lists what each leaves out. Deadlock
+is not model-checked yet, and the bucket ages' second step (after the watermark has moved
+2^18) is reached by neither the models' depth nor the bench's run lengths.
