@@ -559,12 +559,15 @@ Run                          What it shows
                              the hot rate
 ``test=latency``             single descriptors to each slice at both slot parities, seal
                              count 1; the result latency
-``test=registers``           every register, every ERROR case, sequence base while idle
-                             and busy, the 2^20 wrap
+``test=registers``           every register, every ERROR case, sequence base while idle,
+                             busy and with a completion waiting, the 2^20 wrap, a base
+                             just below a multiple of 2^18 so that the ages step once
 ``test=acks``                acknowledgments out of order, early, duplicate (also back
-                             to back), stale, from another epoch, negative
+                             to back), stale, from another epoch, negative; all 32
+                             segments open with a late record behind them
 ``test=seal``                seal by count and by timeout, threshold and timeout changes
-                             in each state of a filling segment, all 32 segments open
+                             in each state of a filling segment, a malformed descriptor
+                             between two operations on one bucket
 ``test=backpressure``        host ready held low through the 2^16 window, link stalls
 ``test=resets``              each reset alone in mid-traffic, both together, at the
                              minimum lengths, from a random start, with an access in the
