@@ -19,6 +19,13 @@ top, timing fixes 1        top       placed   -71.2     -2,150   --        --   
 top, timing fixes 2        top       placed   -11.1     -11.1    --        --    --        --
 top, routed slice views    top       placed   -27.8     -67.9    +42.9     --    --        see record
 top, routed slice views    top       groute   0         0        --        0     --        see record
+top, scan stitched         top       groute   -90.4     -25,800  --        6     --        6,289
+top, crosstalk repair on   top       groute   -1,253    -3.13e6  +1.2      2,210 --        --
+top back end               top       cts      -135.1    -11,110  +10.1     --    --        6,376
+top back end               top       groute   -111.8    -8,624   +9.1      6     --        6,718
+top back end               top       routed   -78.0     -5,990   +10.2     --    72 (rt)   6,718
+top sign-off, run 3        top       signed   -86.7     -6,685   +9.0      --    32        6,718
+top, nets routed again     top       partial  -90.9     -7,034   +7.5      --    --        6,718
 ========================== ========= ======== ========= ======== ========= ===== ========= ==========================
 
 Records:
@@ -27,3 +34,4 @@ Records:
 * :doc:`wls_slice_backend`: the slice from clock tree to its first whole sign-off.
 * :doc:`top_trial_placement`: the top's density and fence, and the RTL paths it showed.
 * :doc:`top_timing_closure`: the RTL changes that closed placed timing at the top.
+* :doc:`wls_top_backend`: the top from scan and clock trees to its first whole sign-off.
