@@ -63,5 +63,5 @@ ci-early-slice: ci-slice
 
 ci-top-synth: top-synth
 
-ci-early-top: $(TOP_NETLIST)
+ci-early-top: $(TOP_NETLIST) slice-views
 	signoff run signoff/wls_top.toml --early $(TOP_NETLIST)

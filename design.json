@@ -72,6 +72,9 @@
     "plusargs": [
       "+test=workload_spread",
       "+test=hot",
+      "+test=index +seed=5 +verilator+rand+reset+2",
+      "+test=release",
+      "+test=crossing",
       "+test=latency",
       "+test=registers",
       "+test=acks",

@@ -574,7 +574,19 @@ Run                          What it shows
                              first cycle after each reset ends
 ``test=reset_transfer``      each reset alone and both in every cycle of a register
                              write and a counter read
+``test=index``               the first segment's acknowledgment held so that every
+                             dependency is checked exactly: hits far apart in sequence
+                             numbers, single-way overlaps and containments, every bucket
+                             of every slice from a random start, random ranges
+``test=release``             every slice's head on each of the 32 unreleased-list entries
+                             while segments are held, then released
+``test=crossing``            the watermark crossing a multiple of 2^18 with live entries,
+                             and words written before a sequence-base write staying dead
 ============================ =============================================================
+
+Five mutants of the bucket ages and the liveness window remain out of reach: they show
+at the ports only after the watermark has moved 2^18 to 2^19 sequence numbers (a trial run
+of 525,834 cycles took 32 s, too long for the bench).
 
 The protocol models (``make model``) check the message rules and the slice pipeline at
 their smallest colliding sizes; ``model/README.rst`` lists what each leaves out. Deadlock
