@@ -6,8 +6,7 @@ the statement of work and the plan alone. Each finding below has its failing cas
 reviewers' severity (H high, M medium, L low), the change made and the test or run that
 covers it. The five cases of the second review (S1 to S5) follow the first. Bench runs are
 named by their plusarg. The model runs are those of ``make model``, and a variant number
-refers to a deliberately broken model of ``make -C model broken``. A run marked planned is
-still to be written.
+refers to a deliberately broken model of ``make -C model broken``.
 
 .. list-table::
    :header-rows: 1
@@ -23,34 +22,34 @@ still to be written.
        write waits for an acknowledgment.
      - H
      - A write with no covered or free way merges into the lowest live way of its key.
-     - ``test=hot`` (planned), slice model cover "merge into the hull".
+     - ``test=hot``, slice model cover "merge into the hull".
    * - R2
      - A forced scrub slot every 1,024 cycles caps the hot rate at 499.0 per kcycle.
      - M
      - The scrubber is replaced by a two-bit age per bucket in flip-flops.
-     - ``test=hot`` (planned), slice model property "lookup missed an earlier overlapping write".
+     - ``test=hot``, slice model property "lookup missed an earlier overlapping write".
    * - R3
      - Slice taken from index bits 10:8 puts 256 consecutive granules on one slice.
      - M
      - Slice from index bits 2:0, bucket from bits 10:3.
-     - ``test=workload_spread`` (planned, sequential stream).
+     - ``test=workload_spread`` (sequential stream).
    * - R4
      - A dequeue strobe that crosses the spine twice limits a slice to 333 records per kcycle.
      - H
      - Records are pushed on three credits into a return buffer per slice (see S5).
-     - ``test=hot`` (planned), slice model rate check.
+     - ``test=hot``, slice model rate check.
    * - R5
      - With all segments open, a record taken by the return but in no segment is covered by
        no input of the watermark.
      - H
      - The head is released only once the record is counted in an open segment's lowest.
      - Messages model property "every unacknowledged write covered" (fails on variant 8),
-       ``test=segments_full`` (planned).
+       ``test=acks``.
    * - R6
      - The newest-hit select in WR had no copy of a forwarded row.
      - H
      - Hit flags and sequence numbers are registered at the end of UP.
-     - Slice model properties on the reported dependency, ``test=hot`` (planned).
+     - Slice model properties on the reported dependency, ``test=hot``.
    * - R7
      - The newest-hit select ranked hits against a watermark that had moved.
      - M
@@ -65,7 +64,7 @@ still to be written.
      - An idle engine never completes its last write.
      - H
      - Heads carry a valid bit, and the floor is the next sequence number when nothing is pending.
-     - Messages model liveness (written, not yet run to the end), ``test=single_write`` (planned).
+     - Messages model liveness (written, not yet run to the end), ``test=latency``.
    * - R10
      - The dispatch floor let go before the head report reached the tracker.
      - H
@@ -75,73 +74,73 @@ still to be written.
      - Segment lowest and highest break across the 20-bit wrap.
      - H
      - Both are kept relative to the watermark.
-     - ``test=wrap`` (planned), messages model with sequence numbers modulo 4.
+     - ``test=registers``, messages model with sequence numbers modulo 4.
    * - R12
      - A malformed descriptor left U holding another bucket's row.
      - M
      - A malformed descriptor takes its slot with no SRAM access and leaves U alone.
-     - Slice model (malformed input in every cycle), ``test=malformed`` (planned).
+     - Slice model (malformed input in every cycle), ``test=seal``.
    * - R13
      - Dependencies were visible only inside the CRC.
      - M
      - The segment descriptor carries a dependency bound.
-     - ``test=latency`` (planned, seal count 1).
+     - ``test=latency`` (seal count 1).
    * - R14
      - The completion ready path crossed the die, and the latency table was one cycle high.
      - L
      - The completion unit sits at the west edge, and the table was corrected.
-     - Top timing, ``test=latency`` (planned).
+     - Top timing, ``test=latency``.
    * - R15
      - A pre-reset acknowledgment releases a post-reset segment.
      - H
      - Segments and acknowledgments carry a reset epoch (see S2).
      - Messages model assertion "acknowledgment from before the core reset taken" (fails on
-       variants 2 and 3), ``test=reset_core`` (planned).
+       variants 2 and 3), ``test=resets``.
    * - R16
      - A negative acknowledgment had no outcome.
      - H
      - It is counted and the segment stays open until a good one.
-     - Messages model cover "negative acknowledgment kept open", ``test=acks`` (planned).
+     - Messages model cover "negative acknowledgment kept open", ``test=acks``.
    * - R17
      - An acknowledgment for a filling or unsent segment, a duplicate, or a wrapped generation
        releases the wrong segment.
      - M
      - Entry states free, filling and sent, a first-in first-out free list, and a check that
        sees the previous cycle's release.
-     - Messages model (fails on variant 5), ``test=acks`` (planned).
+     - Messages model (fails on variant 5), ``test=acks``.
    * - R18
      - Merged completions alias after 2^20, and the shown completion changed while valid.
      - H
      - The window runs from the oldest undelivered number, and the shown completion is held.
      - Messages model property "completions cover only acknowledged writes, in order",
-       ``test=host_stall`` (planned).
+       ``test=backpressure``.
    * - R19
      - A reset of one side breaks the register handshake.
      - M
      - Four-phase handshake, held data without reset, ERROR on the other side's reset.
-     - ``test=reset_ahb`` and ``test=reset_core`` (planned).
+     - ``test=resets`` and ``test=reset_transfer``.
    * - R20
      - Ports take a transfer in the cycle reset asserts.
      - M
      - The internal reset asserts asynchronously on ready and valid outputs.
-     - ``test=reset_core`` (planned).
+     - ``test=resets``.
    * - R21
      - The sequence base had no defined moment.
      - M
      - It is taken only when idle, else ERROR (see S3).
      - Messages model (fails on variant 4), slice model (fails on variant 2),
-       ``test=registers`` (planned).
+       ``test=registers``.
    * - R22
      - An equality compare never fires after the threshold is lowered, and a timeout that can be
        off deadlocks.
      - M
      - Greater-or-equal compares, legal ranges, no off value.
-     - Messages model (threshold written in every state), ``test=registers`` (planned).
+     - Messages model (threshold written in every state), ``test=registers``.
    * - R23
      - Synchronous reset behind a gated clock does not happen, and an idle gated slice stops aging.
      - M
      - Every gate is forced on in reset, and the ages are on an ungated branch.
-     - ``test=reset_core`` (planned, random start state).
+     - ``test=resets`` (random start state).
    * - R24
      - The slice outline was narrower than its contents.
      - M
@@ -156,7 +155,7 @@ still to be written.
      - The spread rate falls as acknowledgments slow.
      - L
      - Rates are claimed for acknowledgments within 1,000 cycles.
-     - ``test=workload_spread`` (planned).
+     - ``test=workload_spread``.
    * - R27
      - The top's IR share fails with the planned bumps and SRAM power.
      - H
@@ -193,7 +192,8 @@ still to be written.
      - M5 and M7 at the mouth, and only buffers with scripted taps in channels.
      - Floorplan check script, sign-off placement.
    * - S1
-     - A record whose dependency lies in another segment could be applied before it.
+     - At a seal count of 4 with two slices interleaved, two segments' dependency bounds
+       each name a write held in the other, so the replica can apply neither.
      - H
      - The link waits only for earlier-sent segments whose lowest is at or below the bound,
        and slice order is kept through the return chain.
@@ -205,20 +205,23 @@ still to be written.
      - H
      - The epoch is a core register written by software after every core reset, and an AHB
        reset leaves it alone.
-     - Messages model (fails on variants 2 and 3), ``test=reset_both`` (planned).
+     - Messages model (fails on variants 2 and 3), ``test=resets``.
    * - S3
      - A sequence base written while writes are outstanding completes unstamped numbers.
      - M
      - SEQ_BASE is taken only when idle, and it reloads every copy of the watermark.
-     - Messages model (fails on variant 4), slice model (fails on variant 2).
+     - Messages model (fails on variant 4), slice model (fails on variant 2),
+       ``test=registers`` (base while busy and with a completion waiting).
    * - S4
-     - The stall with cancel and replay for a full bucket of other tags is a second ordering
-       path.
+     - Nine granules that fold to one bucket, written in rotation, stall every write after
+       the eighth for a link round trip and block every slice at the dispatch.
      - H
-     - The lowest way becomes a wildcard that matches every key, so there is no stall.
-     - Slice model cover "full bucket of other tags becomes a wildcard", ``test=hot`` (planned).
+     - Way 0 becomes a wildcard that matches every key, so there is no stall.
+     - Slice model cover "full bucket of other tags becomes a wildcard", ``test=hot``
+       (eleven tags in one bucket at 500 per kcycle), ``test=index``.
    * - S5
-     - Credits returned only with the release make the round trip longer than three records.
+     - With two registers each way on the spine, a credit that waits for the sealer's count
+       makes a nine-cycle loop, 333 records per kcycle on one hot bucket.
      - M
      - The return buffer returns its credit locally, and the release is a separate strobe.
-     - Slice model rate check (fails on variant 1), ``test=hot`` (planned).
+     - Slice model rate check (fails on variant 1), ``test=hot``, ``test=release``.
