@@ -9,18 +9,18 @@ them in the specification.
 Clocks and resets
 -----------------
 
-========================= ============================================================
-Item                      Requirement
-========================= ============================================================
-``core_clk``              943 ps, from the south edge in the centre channel
-``ahb_clk``               2.5 ns, asynchronous to ``core_clk``
-``core_rst_n``            active low, may be asserted at any time; at least 16
-                          ``core_clk`` and 4 ``ahb_clk`` cycles long
-``ahb_rst_n``             active low, may be asserted at any time; at least 4
-                          ``ahb_clk`` and 4 ``core_clk`` cycles long
+========================== ============================================================
+Item                       Requirement
+========================== ============================================================
+``core_clk``               943 ps, from the south edge in the centre channel
+``ahb_clk``                2.5 ns, asynchronous to ``core_clk``
+``core_rst_n``             active low, may be asserted at any time; at least 16
+                           ``core_clk`` and 4 ``ahb_clk`` cycles long
+``ahb_rst_n``              active low, may be asserted at any time; at least 4
+                           ``ahb_clk`` and 4 ``core_clk`` cycles long
 ``scan_en``, ``test_mode`` 0 in functional mode; 1 during scan shift, with both clocks
-                          at 10 ns
-========================= ============================================================
+                           at 10 ns
+========================== ============================================================
 
 Both resets are synchronized inside the block, so they may come from any source. Their
 release is not timed against the clocks.

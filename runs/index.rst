@@ -30,8 +30,8 @@ top, nets routed again     top       partial  -90.9     -7,034   +7.5      --   
 
 Records:
 
-* :doc:`slice_trial_placement`: the slice outline derived from the first placement.
-* :doc:`wls_slice_backend`: the slice from clock tree to its first whole sign-off.
-* :doc:`top_trial_placement`: the top's density and fence, and the RTL paths it showed.
-* :doc:`top_timing_closure`: the RTL changes that closed placed timing at the top.
-* :doc:`wls_top_backend`: the top from scan and clock trees to its first whole sign-off.
+* ``slice_trial_placement.rst``: the slice outline derived from the first placement.
+* ``wls_slice_backend.rst``: the slice from clock tree to its first whole sign-off.
+* ``top_trial_placement.rst``: the top's density and fence, and the RTL paths it showed.
+* ``top_timing_closure.rst``: the RTL changes that closed placed timing at the top.
+* ``wls_top_backend.rst``: the top from scan and clock trees to its first whole sign-off.
