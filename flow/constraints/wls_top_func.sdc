@@ -56,9 +56,13 @@ set_output_delay {*}$ahb_outside -max $ahb_share $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 
 # Scan ports
-# scan_en is timed at the core period, as for a capture launched at speed.
+# scan_en is low in functional operation, as in the slice, so the scan inputs of the
+# flip-flops and the clock gates' test enables are not timed here; shift mode times them
+# at the 10 ns shift clock. Without the case, scan_en's delay counted from the core tree
+# would be held against the fabric registers' one-period crossing bound.
+set_case_analysis 0 [get_ports scan_en]
 set scan_share [expr {0.40 * $core_period}]
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -max $scan_share $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $scan_share [get_ports {scan_out[*]}]

@@ -36,7 +36,12 @@ estimate_parasitics -global_routing
 # Repair on global routes
 # A tenth of each slew limit is kept in hand, since sign-off read 325 ps (limit 320)
 # on one long net that the routed estimate had passed.
+# Case analysis holds scan_en in both modes, which would keep its trees out of the
+# slew repair, so the case is lifted for it and the constraints restore it after.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
+read_checked_sdc $::env(TOP_SDC)
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -max_buffer_percent 40
 rules::pad_cells top
