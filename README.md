@@ -10,45 +10,51 @@ SRAMs.
 
 ![Placed top: eight slices around the central spine](doc/images/wls_top.png)
 
-The design is **not signed off**. The slice has been taken to GDS and through one whole
-sign-off run, which ended OPEN; the top has been placed and globally routed. Figures below
-come from commit `a2372e4` and its runs unless the table says otherwise.
+The design is **not signed off**. Both levels have been taken to GDS and through a whole
+sign-off run: the slice ends OPEN (gate simulation from one random start, and the figures
+not yet recorded), the top ends FAIL on the items listed in `signoff/pending`. The table
+names the run behind each figure; the slice's whole run is on commit `dcfd12e`, the top's
+on the layout built from commit `b34ceda`'s RTL (see `runs/`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice routed +27.1 ps; top placed -27.8 ps, after global route 0 | slice sign-off run 4; `runs/top_timing_closure.rst` |
-| Hold at FF | slack >= 0 | slice +9.0 ps; top not routed | slice sign-off run 4 |
-| Fabric clock | 2.5 ns | top placed +664 ps | `runs/top_trial_placement.rst` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top core_clk +34 ps, but -86.7 ps on the scan enables into the fabric domain (constraint fault, since changed) | slice whole run; top whole run 3 (`runs/wls_top_backend.rst`) |
+| Hold at FF | slack >= 0 | slice +9.0 ps; top +9.0 ps | same runs |
+| Fabric clock | 2.5 ns | met in the top's whole run | top whole run 3 |
 | Spread rate | >= 995 per 1,000 cycles | 1000.0 | bench `test=workload_spread` |
 | Hot-bucket rate | >= 499.5 per 1,000 cycles | 500.0 | bench `test=hot` |
 | Result latency | <= 14 cycles | 13 | bench `test=latency` |
-| Core clock skew through the hierarchy | <= 100 ps | slice alone 16.4 ps; hierarchy not measured yet | slice sign-off run 4 |
-| SLVT share per level | <= 35% | 0% at both levels (no SLVT cell is used) | slice sign-off run 4, top placement |
+| Core clock skew through the hierarchy | <= 100 ps | not measured by a flat run yet; the top's clock reports put the slices' registers 366 to 404 ps and the top's at 407 ps mean at SS (about 103 ps with derates), and within 24 ps at FF | top whole run 3 |
+| SLVT share per level | <= 35% | 0% at both levels (no SLVT cell is used) | both whole runs |
 | Slice utilization (plan's definition) | 52% | 51.8% routed | `runs/wls_slice_backend.rst` |
 | Outline | near 2:1, channels <= 12 um | 525.3 x 273.8 um (1.92:1), channels 10.0 to 10.5 um | top floorplan |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.36%; top not run | slice sign-off run 4 |
-| Size | about 25,000 cells per slice, 16,000 top | slice 21,288 routed (13,617 synthesized); top 35,398 synthesized | `doc/spec.rst`, section Size |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.36%; top 1.99% but without the slices' own current (no slice run was present, so their power counted 0): not a valid figure | slice whole run; top whole run 3 |
+| Size | about 216,000 placed cells | 8 x 21,288 (slice, routed) + 43,139 (top, routed) = 213,443, taps excluded | both back ends |
+| Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` |
 
 ## Status
 
 Closed:
 
-* RTL of every unit at full size, eight ways per bucket, lint-clean.
-* The slice from synthesis to GDS, with the yield team's rule set applied and the audit
-  clean; whole sign-off: every layout, timing, DRC, LVS and IR check passes.
-* The top synthesized, floorplanned, placed and globally routed with no overflow; placed
-  timing within 5% of the period.
-* Protocol models of the messages and of the slice pipeline (`make model`).
+* RTL of every unit at full size, eight ways per bucket; twelve bench runs pass, and the
+  slice's mutant, coverage and equivalence checks pass.
+* The slice from synthesis to GDS with the yield team's rule set and a clean audit; its
+  whole sign-off passes every check but gatesim and record.
+* The top from synthesis to GDS with scan chains, clock trees and a clean audit; 24 checks
+  of its whole run pass, among them lvs, equiv, rtl, gatesim, crossings and clocks.
+* Protocol models of the messages and of the slice pipeline (`make model`), safety
+  properties only.
 
-Open (see `signoff/pending` for the sign-off rows):
+Open (rows in `signoff/pending`):
 
-* Bench: coverage (87.5% of branches at the slice), mutants, and gate-level runs from
-  random starts.
-* The top's scan stitching, clock trees, detailed routing, GDS and sign-off; flat timing
-  and skew through the hierarchy; the top's IR drop.
-* RTL freeze.
+* Top: DRC at the M7 strap ends (32 V7.M7.EN.1 markers), a fresh whole run after the scan
+  enable constraint and route changes, the check `levels`, mutants, record.
+* Slice: gatesim from one random start (CNT_ACK_DROP reads 1 early in `test=registers`),
+  record.
+* Flat timing and skew through the hierarchy, the top's IR drop with the slices' power, and
+  RTL freeze.
 
 ## Using the repository
 
