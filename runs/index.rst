@@ -24,6 +24,7 @@ top, crosstalk repair on   top       groute   -1,253    -3.13e6  +1.2      2,210
 top back end               top       cts      -135.1    -11,110  +10.1     --    --        6,376
 top back end               top       groute   -111.8    -8,624   +9.1      6     --        6,718
 top back end               top       routed   -78.0     -5,990   +10.2     --    72 (rt)   6,718
+scan_en held in func       top       routed   0 (+49.4) 0        +7.7      --    --        see record
 top sign-off, run 3        top       signed   -86.7     -6,685   +9.0      --    32        6,718
 top, nets routed again     top       partial  -90.9     -7,034   +7.5      --    --        6,718
 ========================== ========= ======== ========= ======== ========= ===== ========= ==========================

@@ -150,3 +150,17 @@ Not done
 Flat timing across the hierarchy was not run here. The alignment above rests on the
 slice's timing views. The slice's own whole run under build/signoff/wls_slice, which the
 check ``levels`` needs, was overwritten by a partial slice run while this one ran.
+
+Scan enable held in functional mode
+-----------------------------------
+
+The only setup miss of whole run 3, the 83 fabric-domain scan enables (-86.7 ps), came
+from the constraints: scan_en's input delay counts from the core tree's mean arrival, and
+that arrival stayed in the path that the one-period bound into the fabric domain judges.
+Functional mode now holds scan_en at 0, as the slice's constraints do, and shift mode
+times the scan paths at 10 ns. The first rebuild then broke the slew limit on 9 scan enable
+pins (423 ps against 320 ps), because case analysis kept the scan enable trees out of
+repair; the route stage now lifts the case for its slew repair and reads the constraints
+again. A partial sign-off (slack, electrical, clocks, sdc, constrained, exceptions) of the
+rebuilt layout passed all of them; the flow's own figures are +49.4 ps setup at SS and
++7.7 ps hold at FF. No whole run has judged this layout yet.
