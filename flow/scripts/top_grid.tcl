@@ -118,6 +118,40 @@ foreach net {VDD VSS} {
 }
 puts "M7 supply wires off the blocked tracks: $m7_power"
 
+# M7 strap ends
+# The grid ends each M7 strap flush with the edge of the outermost M8 strap,
+# so the V7 cuts there have no M7 beyond them (V7.M7.EN.1 wants 11 nm on two
+# opposite sides, and the strap is only as wide as the cut). Each strap that
+# ends at an M8 strap's edge is lengthened by 54 nm at that end.
+set m8 [$tech findLayer M8]
+set m8_edges {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m8} continue
+      lappend m8_edges [$box yMin] [$box yMax]
+    }
+  }
+}
+set overhang [ord::microns_to_dbu 0.054]
+set lengthened 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      set new_y0 [expr {$y0 in $m8_edges ? $y0 - $overhang : $y0}]
+      set new_y1 [expr {$y1 in $m8_edges ? $y1 + $overhang : $y1}]
+      if {$new_y0 == $y0 && $new_y1 == $y1} continue
+      odb::dbSBox_create $swire $m7 [$box xMin] $new_y0 [$box xMax] $new_y1 [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr lengthened
+    }
+  }
+}
+puts "M7 strap ends lengthened past their last V7 cut: $lengthened"
+
 # Bumps
 # Every bump is written as the points of its pad on the M9 straps under it,
 # the feed points of the static drop analysis, in the form of the sign-off
