@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
 include tests/checks.mk
+include flow/hier.mk
 
 .PHONY: help model ci ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice \
 	ci-top-synth ci-early-top

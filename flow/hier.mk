@@ -1,0 +1,62 @@
+# Checks across the hierarchy and the whole sign-off. Included by the project Makefile
+# after the level make files, whose kit and outputs it reads.
+
+HIER_OUT ?= build/hier
+
+# These sessions run beside the layout runs, on cores of their own
+HIER_PNR_CPUS    ?= 12-14
+HIER_PNR_THREADS ?= 3
+
+# Flat timing reads the routed netlists with the sign-off parasitics of each level
+HIER_CORNERS          := SS FF
+HIER_TOP_NETLIST      ?= $(TOP_FINAL)/wls_top.v
+HIER_SLICE_NETLIST    ?= $(SLICE_FINAL)/wls_slice.v
+HIER_TOP_PARASITICS   ?= build/signoff/wls_top/parasitics
+HIER_SLICE_PARASITICS ?= build/signoff/wls_slice/parasitics
+HIER_TOP_SPEF         ?= $(HIER_TOP_PARASITICS)/$*.spef
+HIER_SLICE_SPEF       ?= $(HIER_SLICE_PARASITICS)/$*.spef
+
+HIER_TIMING_TARGETS := $(foreach corner,$(HIER_CORNERS),hier-timing-$(corner))
+LEVEL_CHECK_TARGETS := level-checks-slice level-checks-top
+
+.PHONY: hier-timing level-checks signoff $(HIER_TIMING_TARGETS) $(LEVEL_CHECK_TARGETS)
+$(HIER_TIMING_TARGETS) $(LEVEL_CHECK_TARGETS): PNR_CPUS = $(HIER_PNR_CPUS)
+$(HIER_TIMING_TARGETS) $(LEVEL_CHECK_TARGETS): PNR_THREADS = $(HIER_PNR_THREADS)
+
+# Flat timing, skew through the hierarchy and the boundary paths, one corner a session
+hier-timing: $(HIER_TIMING_TARGETS)
+$(HIER_TIMING_TARGETS): hier-timing-%:
+	mkdir -p $(HIER_OUT)
+	FLOW_SCRIPTS=flow/scripts HIER_OUT=$(HIER_OUT) HIER_CORNER=$* \
+	HIER_LIBS="$(if $(filter SS,$*),$(KIT_SLOW_LIBS),$(KIT_FAST_LIBS))" \
+	HIER_TOP_NETLIST=$(HIER_TOP_NETLIST) HIER_SLICE_NETLIST=$(HIER_SLICE_NETLIST) \
+	HIER_TOP_SPEF=$(HIER_TOP_SPEF) HIER_SLICE_SPEF=$(HIER_SLICE_SPEF) HIER_SDC=$(TOP_FUNC_SDC) \
+	$(call RUN_PNR,flow/scripts/hier_timing.tcl,$(HIER_OUT)/flat_$*.log)
+	@cat $(HIER_OUT)/flat_$*.txt
+
+# SLVT share, slice utilization, outline, channels and pin sides of each routed level
+LEVEL_CELL_LEFS := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+level-checks: $(LEVEL_CHECK_TARGETS)
+level-checks-slice: LEVEL_LEFS = $(KIT_TECH_LEF) $(LEVEL_CELL_LEFS) $(KIT_SRAM_LEF)
+level-checks-slice: LEVEL_DEF = $(SLICE_FINAL)/wls_slice.def
+level-checks-top: LEVEL_LEFS = $(KIT_TECH_LEF) $(LEVEL_CELL_LEFS) $(SLICE_ABSTRACT_LEF)
+level-checks-top: LEVEL_DEF = $(TOP_FINAL)/wls_top.def
+$(LEVEL_CHECK_TARGETS): level-checks-%:
+	mkdir -p $(HIER_OUT)
+	FLOW_SCRIPTS=flow/scripts HIER_OUT=$(HIER_OUT) LEVEL=$* LEVEL_LEFS="$(LEVEL_LEFS)" LEVEL_DEF=$(LEVEL_DEF) \
+	$(call RUN_PNR,flow/scripts/level_checks.tcl,$(HIER_OUT)/level_$*.log)
+	@cat $(HIER_OUT)/level_$*.txt
+
+# Whole sign-off, outside CI: every level from its sources to GDS and through the
+# sign-off command, then the project's own checks. Every step runs, and the steps
+# that failed are listed at the end.
+SIGNOFF_STEPS := slice-signoff top-signoff hier-timing level-checks xcheck-slice xcheck-top \
+	scan-slice scan-top
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory --keep-going $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every level and check passed"

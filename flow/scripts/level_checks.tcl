@@ -1,0 +1,269 @@
+# Targets of one routed level that the sign-off command does not measure
+
+set level $::env(LEVEL)
+set out $::env(HIER_OUT)
+set summary_lines {}
+set misses {}
+
+proc figure {name value} {
+  set text [expr {[string is integer -strict $value] ? $value : [format %.2f $value]}]
+  lappend ::summary_lines "level $::level $name $text"
+}
+
+proc miss {text} {
+  lappend ::misses $text
+}
+
+# A part of the report that cannot be computed is a miss, never a pass
+proc section {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    miss "$name could not be computed: $message"
+  }
+}
+
+proc finish {} {
+  file mkdir $::out
+  set channel [open $::out/level_$::level.txt w]
+  puts $channel [join $::summary_lines \n]
+  close $channel
+  puts [join $::summary_lines \n]
+  foreach text $::misses {
+    puts "level_checks: MISS $text"
+  }
+  if {[llength $::misses]} {
+    puts "level_checks: $::level: [llength $::misses] misses"
+    exit 1
+  }
+  puts "level_checks: $::level meets its targets"
+  exit 0
+}
+
+proc microns {dbu_value} {
+  expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Layout
+foreach file [concat $::env(LEVEL_LEFS) $::env(LEVEL_DEF)] {
+  if {![file readable $file] || [file size $file] == 0} {
+    miss "input $file is missing or empty"
+  }
+}
+if {[llength $misses]} {
+  finish
+}
+puts "level_checks: $::env(LEVEL_DEF) of [clock format [file mtime $::env(LEVEL_DEF)] \
+  -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
+foreach lef $::env(LEVEL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LEVEL_DEF)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# SLVT share
+# Counted over the standard cells that carry logic, so taps (CORE WELLTAP) and fill
+# and decap (CORE SPACER) are left out, as are the macros.
+section slvt {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  if {$cells == 0} {
+    error "no standard cells"
+  }
+  set share [expr {100.0 * $slvt / $cells}]
+  figure cells $cells
+  figure slvt_cells $slvt
+  figure slvt_pct $share
+  if {$share > 35} {
+    miss [format "SLVT share %.1f%% of %d cells, over 35%%" $share $cells]
+  }
+}
+
+if {$level eq "slice"} {
+
+  # Utilization as the specification defines it: cells and taps, without fill and
+  # decap, over the core less the SRAMs. The floorplan check holds the routed slice
+  # to 49 to 55% around the 52% that the outline was sized for, and so does this one.
+  section utilization {
+    set cell_area 0.0
+    set sram_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set box [$inst getBBox]
+      set area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
+      if {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+      } elseif {[$master getType] ne "CORE_SPACER"} {
+        set cell_area [expr {$cell_area + $area}]
+      }
+    }
+    set core [$block getCoreArea]
+    set free_area [expr {[microns [$core getDX]] * [microns [$core getDY]] - $sram_area}]
+    set utilization [expr {100 * $cell_area / $free_area}]
+    figure cell_area_um2 $cell_area
+    figure free_area_um2 $free_area
+    figure utilization_pct $utilization
+    if {$utilization < 49 || $utilization > 55} {
+      miss [format "utilization %.1f%%, outside 49 to 55%%" $utilization]
+    }
+  }
+
+  # Pin sides
+  # Every signal pin is on the north edge, which faces the spine in the R0 copies.
+  # The supply pins are the M6 stripes across the slice.
+  section pins {
+    set pins 0
+    set off_edge {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      incr pins
+      set boxes {}
+      foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+      }
+      if {![llength $boxes]} {
+        lappend off_edge "[$bterm getName] (no shape)"
+      }
+      foreach box $boxes {
+        if {[$box yMax] != [$die yMax]} {
+          lappend off_edge "[$bterm getName] at y [microns [$box yMax]]"
+          break
+        }
+      }
+    }
+    figure signal_pins $pins
+    figure pins_off_edge [llength $off_edge]
+    if {[llength $off_edge]} {
+      miss "[llength $off_edge] pins off the north edge: [lrange $off_edge 0 4]"
+    }
+  }
+
+} else {
+
+  # Outline
+  # The statement of work asks for a rectangle near 2:1, here taken as within 10%.
+  section outline {
+    set width [microns [$die getDX]]
+    set height [microns [$die getDY]]
+    figure die_width_um $width
+    figure die_height_um $height
+    figure aspect_ratio [expr {$width / $height}]
+    if {$width / $height < 1.8 || $width / $height > 2.2} {
+      miss [format "die %.3f x %.3f um, %.2f:1, not near 2:1" $width $height [expr {$width / $height}]]
+    }
+  }
+
+  # Slices, channels and the spine
+  # Two rows of four slices: R0 below the spine, MX above it, so that every slice's
+  # pin edge faces the spine. A channel is the gap between neighbouring slices of a
+  # row, or between a slice and the spine.
+  section channels {
+    set spine ""
+    foreach region [$block getRegions] {
+      if {[$region getName] eq "spine"} {
+        set spine [lindex [$region getBoundaries] 0]
+      }
+    }
+    if {$spine eq ""} {
+      error "no spine region"
+    }
+    set rows {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "wls_slice"} continue
+      set box [$inst getBBox]
+      set side [expr {[$box yMax] <= [$spine yMin] ? "south" : "north"}]
+      dict lappend rows $side [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getName] \
+        [$inst getOrient]]
+    }
+    set channels {}
+    foreach side {south north} orient {R0 MX} {
+      if {![dict exists $rows $side] || [llength [dict get $rows $side]] != 4} {
+        miss "the $side row holds [expr {[dict exists $rows $side] ? [llength [dict get $rows $side]] : 0}]\
+          slices, not 4"
+        continue
+      }
+      set row [lsort -integer -index 0 [dict get $rows $side]]
+      dict set rows $side $row
+      set previous ""
+      foreach slice $row {
+        lassign $slice x_min x_max y_min y_max name slice_orient
+        if {$slice_orient ne $orient} {
+          miss "$name is $slice_orient, its row wants $orient"
+        }
+        set to_spine [expr {$side eq "south" ? [$spine yMin] - $y_max : $y_min - [$spine yMax]}]
+        lappend channels [list [microns $to_spine] "$name to the spine"]
+        if {$previous ne ""} {
+          lappend channels [list [microns [expr {$x_min - [lindex $previous 1]}]] \
+            "[lindex $previous 4] to $name"]
+        }
+        set previous $slice
+      }
+    }
+    set widths {}
+    foreach channel $channels {
+      lassign $channel width where
+      lappend widths $width
+      puts [format "level_checks: channel %s %.3f um" $where $width]
+      if {$width < 0 || $width > 12} {
+        miss [format "channel %s is %.3f um, outside 0 to 12 um" $where $width]
+      }
+    }
+    figure channel_max_um [tcl::mathfunc::max {*}$widths]
+    figure spine_height_um [microns [$spine getDY]]
+  }
+
+  # Pin sides
+  # Host ports on the west edge and link ports on the east edge, both at spine
+  # height, and the AHB, test, clock and reset ports on the south edge in the mouth
+  # of the centre channel.
+  section pins {
+    set south_row [dict get $rows south]
+    set mouth_left [lindex $south_row 1 1]
+    set mouth_right [lindex $south_row 2 0]
+    figure centre_channel_um [microns [expr {$mouth_right - $mouth_left}]]
+    set pins 0
+    set off_side {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      incr pins
+      set name [$bterm getName]
+      set boxes {}
+      foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+      }
+      if {![llength $boxes]} {
+        lappend off_side "$name (no shape)"
+      }
+      foreach box $boxes {
+        if {[string match host_* $name]} {
+          set good [expr {[$box xMin] == [$die xMin] && [$box yMin] >= [$spine yMin] \
+            && [$box yMax] <= [$spine yMax]}]
+        } elseif {[string match link_* $name]} {
+          set good [expr {[$box xMax] == [$die xMax] && [$box yMin] >= [$spine yMin] \
+            && [$box yMax] <= [$spine yMax]}]
+        } else {
+          set good [expr {[$box yMin] == [$die yMin] && [$box xMin] >= $mouth_left \
+            && [$box xMax] <= $mouth_right}]
+        }
+        if {!$good} {
+          lappend off_side [format "%s at (%.3f, %.3f)" $name [microns [$box xMin]] [microns [$box yMin]]]
+          break
+        }
+      }
+    }
+    figure signal_pins $pins
+    figure pins_off_side [llength $off_side]
+    if {[llength $off_side]} {
+      miss "[llength $off_side] pins off their side: [lrange $off_side 0 4]"
+    }
+  }
+}
+
+finish
