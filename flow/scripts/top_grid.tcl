@@ -63,7 +63,11 @@ set m7_offset [expr {[ord::dbu_to_microns $first_free] - $m7_width / 2 - $core_l
 while {$m7_offset < 1.0} {
   set m7_offset [expr {$m7_offset + 3 * $m7_pitch}]
 }
-set m7_strap_pitch [expr {90 * $m7_pitch}]
+# The straps are the slices' only feed, and each is 32 nm wide: one pair every 90
+# tracks dropped 3.0% on the top's grid with the slices drawing their own power, one
+# every 30 tracks 1.3%. The pitch stays a multiple of six tracks, so that the VSS
+# strap half a pitch east also stands west of a blocked track.
+set m7_strap_pitch [expr {30 * $m7_pitch}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_strap_pitch / 2 - $m7_width}] \
   -pitch $m7_strap_pitch -offset $m7_offset -starts_with POWER
 
