@@ -47,10 +47,24 @@ $(LEVEL_CHECK_TARGETS): level-checks-%:
 	$(call RUN_PNR,flow/scripts/level_checks.tcl,$(HIER_OUT)/level_$*.log)
 	@cat $(HIER_OUT)/level_$*.txt
 
+# Static drop of the top's grid with each slice drawing its recorded power, fed from
+# the bumps of the sign-off configuration
+top-ir: PNR_CPUS = $(HIER_PNR_CPUS)
+top-ir: PNR_THREADS = $(HIER_PNR_THREADS)
+.PHONY: top-ir
+top-ir:
+	mkdir -p $(HIER_OUT)/ir
+	FLOW_SCRIPTS=flow/scripts IR_OUT=$(HIER_OUT)/ir IR_DEF=$(TOP_FINAL)/wls_top.def \
+	IR_SLICE_LEF=$(SLICE_ABSTRACT_LEF) IR_BUMPS=signoff/wls_top_bumps.toml IR_RECORD=runs/signoff.csv \
+	KIT_TYP_LIBS="$(KIT_TYP_LIBS)" KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEFS="$(KIT_CELL_LEFS)" \
+	KIT_SRAM_LEF=$(KIT_SRAM_LEF) KIT_RC=$(KIT_RC) \
+	$(call RUN_PNR,flow/scripts/top_ir.tcl,$(HIER_OUT)/top_ir.log)
+	@cat $(HIER_OUT)/ir/top_ir.txt
+
 # Whole sign-off, outside CI: every level from its sources to GDS and through the
 # sign-off command, then the project's own checks. Every step runs, and the steps
 # that failed are listed at the end.
-SIGNOFF_STEPS := slice-signoff top-signoff hier-timing level-checks xcheck-slice xcheck-top \
+SIGNOFF_STEPS := slice-signoff top-signoff hier-timing level-checks top-ir xcheck-slice xcheck-top \
 	scan-slice scan-top
 signoff:
 	@failed=""; \
