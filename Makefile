@@ -51,10 +51,10 @@ ci:
 
 # Function checks on the RTL at both levels
 ci-signoff-slice:
-	signoff run signoff/wls_slice.toml --only lock,design,bench,mutants
+	signoff run signoff/wls_slice.toml --only lock,design,bench,coverage,mutants
 
 ci-signoff-top:
-	signoff run signoff/wls_top.toml --only lock,design,bench,mutants
+	signoff run signoff/wls_top.toml --only lock,design,bench,coverage,mutants
 
 # Slice flow through global placement, its checks and equivalence
 ci-slice-flow: ci-slice

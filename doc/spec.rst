@@ -537,6 +537,29 @@ Even at eight ways the slice comes out well below the estimate, so WAYS stays at
 largest legal value, and the planned size is corrected to about 18,000 cells per slice
 instead of padding the design.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ``b34ceda``. Both levels have been taken from it
+to GDS and through a whole sign-off run. From the freeze on, a change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and its commit names that reason. The
+testbench, the constraints and the layout scripts are not frozen. The landing checks
+run the line and branch coverage of both levels from the freeze on.
+
+The outline is fixed with the RTL. It follows from the slice's 52% utilization, which
+the level checks measure as 51.77% on the routed slice:
+
+================================ ==================================================
+Item                             Size
+================================ ==================================================
+slice outline                    118.692 x 99.360 um (11,793 um2)
+channels between slices          10.044 um, all three in each row
+spine                            44.928 um, from y = 114.480 to 159.408 um
+margins                          10.368 um west, 10.044 um east, 15.120 um south,
+                                 15.012 um north
+die                              525.312 x 273.780 um, 143,820 um2 (1.92:1)
+================================ ==================================================
+
 Verification
 ------------
 
