@@ -12,6 +12,8 @@ Run                        Level     Stage    WNS (ps)  TNS (ps) Hold (ps) Ovfl 
 plan outline 135 um        slice     placed   0         0        --        --    --        2,772 (35.6%)
 derived outline 118.7 um   slice     placed   0 (+42)   0        +16.7     --    --        2,772 (44.9%)
 back end, run 4            slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+slice sign-off, run 5      slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+slice sign-off, run 6      slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
 top, density 0.55          top       placed   -55.7     --       --        --    --        --
 top, density 0.40          top       placed   -36.9     -777.7   +51       --    --        5,657
 top, density 0.40          top       groute   -48.0     -1,064   --        0     --        5,657
@@ -27,6 +29,10 @@ top back end               top       routed   -78.0     -5,990   +10.2     --   
 scan_en held in func       top       routed   0 (+49.4) 0        +7.7      --    --        see record
 top sign-off, run 3        top       signed   -86.7     -6,685   +9.0      --    32        6,718
 top, nets routed again     top       partial  -90.9     -7,034   +7.5      --    --        6,718
+M7 strap ends              top       partial  0         0        met       --    --        see record
+tree aligned to slices     top       partial  0 (+29.7) 0        +11.1     --    --        6,782
+top sign-off, run 4        top       signed   0 (+29.7) 0        +11.1     --    0         6,782
+M7 straps every 30 tracks  top       routed   0 (+16.3) 0        +8.0      --    72 (rt)   see record
 ========================== ========= ======== ========= ======== ========= ===== ========= ==========================
 
 Records:
@@ -36,3 +42,5 @@ Records:
 * ``top_trial_placement.rst``: the top's density and fence, and the RTL paths it showed.
 * ``top_timing_closure.rst``: the RTL changes that closed placed timing at the top.
 * ``wls_top_backend.rst``: the top from scan and clock trees to its first whole sign-off.
+* ``second_pass.rst``: the gate-level start, the strap ends, flat timing, the tree's
+  alignment, the top's supply straps and the last whole runs of both levels.

@@ -10,64 +10,79 @@ SRAMs.
 
 ![Placed top: eight slices around the central spine](doc/images/wls_top.png)
 
-The design is **not signed off**. Both levels have been taken to GDS and through a whole
-sign-off run: the slice ends OPEN (gate simulation from one random start, and the figures
-not yet recorded), the top ends FAIL on the items listed in `signoff/pending`. The table
-names the run behind each figure; the slice's whole run is on commit `dcfd12e`, the top's
-on the layout built from commit `b34ceda`'s RTL (see `runs/`).
+The slice is **signed off**: its whole run ends SIGNOFF PASS. The top is **not signed
+off**: its whole run ends SIGNOFF OPEN, with every check passed but two that stand in
+`signoff/pending`. One is the IR drop check, whose model of a hardened block's current does
+not serve the slices (a `tool:` row, with the project's own drop analysis standing in), and
+the other is mutants. The RTL is
+frozen. The table names the run behind each figure, and the runs are described in
+`runs/`. The figures come from the layouts of commit `6feae53`: the top's whole run 5 and
+the own checks ran on it, and the slice's whole run 6 on commit `9048e21` read the same
+slice layout and RTL.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top core_clk +34 ps, but -86.7 ps on the scan enables into the fabric domain (constraint fault, since changed) | slice whole run; top whole run 3 (`runs/wls_top_backend.rst`) |
-| Hold at FF | slack >= 0 | slice +9.0 ps; top +9.0 ps | same runs |
-| Fabric clock | 2.5 ns | met in the top's whole run | top whole run 3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +17.4 ps; flat hierarchy +10.1 ps | slice run 6; top run 5; `make hier-timing` |
+| Hold at FF | slack >= 0 | slice +9.0 ps; top +5.8 ps; flat hierarchy +7.6 ps | same runs |
+| Fabric clock | 2.5 ns | met | top run 5 |
 | Spread rate | >= 995 per 1,000 cycles | 1000.0 | bench `test=workload_spread` |
 | Hot-bucket rate | >= 499.5 per 1,000 cycles | 500.0 | bench `test=hot` |
 | Result latency | <= 14 cycles | 13 | bench `test=latency` |
-| Core clock skew through the hierarchy | <= 100 ps | not measured by a flat run yet; the top's clock reports put the slices' registers 366 to 404 ps and the top's at 407 ps mean at SS (about 103 ps with derates), and within 24 ps at FF | top whole run 3 |
-| SLVT share per level | <= 35% | 0% at both levels (no SLVT cell is used) | both whole runs |
-| Slice utilization (plan's definition) | 52% | 51.8% routed | `runs/wls_slice_backend.rst` |
-| Outline | near 2:1, channels <= 12 um | 525.3 x 273.8 um (1.92:1), channels 10.0 to 10.5 um | top floorplan |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.36%; top 1.99% but without the slices' own current (no slice run was present, so their power counted 0): not a valid figure | slice whole run; top whole run 3 |
-| Size | about 216,000 placed cells | 8 x 21,288 (slice, routed) + 43,139 (top, routed) = 213,443, taps excluded | both back ends |
+| Core clock skew through the hierarchy | <= 100 ps | 51.3 ps at SS and 56.2 ps at FF over all 45,125 register and SRAM clock pins of both levels | `make hier-timing` |
+| Top tree aligned to the slices at FF (plan) | within 20 ps | not met: slices 0 to 3 sit 20.0 to 29.9 ps after the top's registers at FF (slices 4 to 7 within 4.4 ps); hold across the boundary is met | `make hier-timing` |
+| SLVT share per level | <= 35% | 0% at both levels (no SLVT cell is used) | `make level-checks` |
+| Slice utilization (plan's definition) | 52% | 51.77% routed | `make level-checks` |
+| Outline | near 2:1, channels <= 12 um | 525.312 x 273.780 um (1.92:1), channels 10.044 um, slice pins on the spine edge only | `make level-checks` |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.36%; top 1.11% (VDD) and 1.31% (VSS) by the own analysis; the sign-off command reads 4.58% and 4.76%, see Open | slice run 6; top run 5; `make top-ir` |
+| Size | about 216,000 placed cells | 8 x 19,812 (slice) + 43,585 (top) = 202,081 without taps and fill; 224,531 with the taps | `make level-checks` |
 | Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` |
 
 ## Status
 
 Closed:
 
-* RTL of every unit at full size, eight ways per bucket; twelve bench runs pass, and the
-  slice's mutant, coverage and equivalence checks pass.
-* The slice from synthesis to GDS with the yield team's rule set and a clean audit; its
-  whole sign-off passes every check but gatesim and record.
-* The top from synthesis to GDS with scan chains, clock trees and a clean audit; 24 checks
-  of its whole run pass, among them lvs, equiv, rtl, gatesim, crossings and clocks.
+* RTL of every unit at full size, eight ways per bucket, frozen at commit `b34ceda` (see the
+  specification, section RTL freeze, for the derived outline and the change rule).
+* The slice from synthesis to GDS with the yield team's rule set and a clean audit; its whole
+  sign-off (run 6) passes, and its figures are recorded in `runs/signoff.csv`.
+* The top from synthesis to GDS with scan chains, clock trees, the M9 bump grid and a clean
+  audit; its whole run 5 passes 27 checks, among them slack, drc, lvs, equiv, gatesim,
+  crossings, clocks, routing and levels, and its figures are recorded.
+* The project's own checks: flat timing and skew through the hierarchy, SLVT share,
+  utilization, channels and pin sides, the top's static drop, the four-state reset check
+  and the scan shift check. `make signoff` runs them all after rebuilding and signing off
+  both levels; that target has not been run end to end yet, each part was run on its own.
 * Protocol models of the messages and of the slice pipeline (`make model`), safety
   properties only.
 
 Open (rows in `signoff/pending`):
 
-* Top: DRC at the M7 strap ends (32 V7.M7.EN.1 markers), a fresh whole run after the scan
-  enable constraint and route changes, the check `levels`, mutants, record.
-* Slice: gatesim from one random start (CNT_ACK_DROP reads 1 early in `test=registers`),
-  record.
-* Flat timing and skew through the hierarchy, the top's IR drop with the slices' power, and
-  RTL freeze.
+* Top `ir`, a `tool:` row: the command puts each slice's current at the middle of its 37
+  supply stripes and reads 4.58% (VDD) and 4.76% (VSS) at the middle of u_slice4 and
+  u_slice7, where the top's own cells read 1.26% and 1.38%; `make top-ir` reads 1.11% and
+  1.31% on the same layout.
+* Top `mutants`: 24 of 30 caught, at least 26 needed. The survivors are named in the row;
+  some show only in power or after 2^16 to 2^19 cycles, the others still lack a sharp test.
+* `tree_alignment`: the top tree's alignment to the slices at FF (the plan's 20 ps); the
+  clock tree stage's correction compares the slices' pins with each other only.
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls on every landing. It runs the
-sign-off command's lock, design, bench and mutant checks at both levels, the slice's flow
-through global placement with its checks and the equivalence check, the early sign-off
-checks of both levels, and the reset and scan checks.
+sign-off command's lock, design, bench, coverage and mutant checks at both levels, the
+slice's flow through global placement with its checks and the equivalence check, the early
+sign-off checks of both levels, and the reset and scan checks.
 
 | Command | What it does |
 |---|---|
 | `make slice-place`, `make slice-views` | slice to placement, or to its final views for the top |
 | `make slice-signoff` | the slice's whole sign-off |
 | `make top-place`, `make top-groute` | top to placement or global route |
+| `make top-final`, `make top-signoff` | top to GDS, and its whole sign-off |
+| `make hier-timing`, `make level-checks`, `make top-ir` | the project's own checks across the hierarchy |
+| `make signoff` | every level rebuilt, signed off and checked (outside CI) |
 | `make model` | protocol models (outside CI) |
 
 The flow needs the installed sign-off command `signoff`, OpenROAD and KLayout, Verilator,
