@@ -584,17 +584,20 @@ Run                          What it shows
                              count 1; the result latency
 ``test=registers``           every register, every ERROR case, sequence base while idle,
                              busy and with a completion waiting, the 2^20 wrap, a base
-                             just below a multiple of 2^18 so that the ages step once
+                             just below a multiple of 2^18 so that the ages step once,
+                             back-to-back transfer pairs behind an ERROR
 ``test=acks``                acknowledgments out of order, early, duplicate (also back
                              to back), stale, from another epoch, negative; all 32
-                             segments open with a late record behind them
+                             segments open with a late record behind them; each segment
+                             id held alone at bases 0x5FC00 and 0xAFC00
 ``test=seal``                seal by count and by timeout, threshold and timeout changes
                              in each state of a filling segment, a malformed descriptor
                              between two operations on one bucket
 ``test=backpressure``        host ready held low through the 2^16 window, link stalls
 ``test=resets``              each reset alone in mid-traffic, both together, at the
                              minimum lengths, from a random start, with an access in the
-                             first cycle after each reset ends
+                             first cycle after each reset ends; every bucket written
+                             before a core reset and looked up after it
 ``test=reset_transfer``      each reset alone and both in every cycle of a register
                              write and a counter read
 ``test=index``               the first segment's acknowledgment held so that every
@@ -602,14 +605,19 @@ Run                          What it shows
                              numbers, single-way overlaps and containments, every bucket
                              of every slice from a random start, random ranges
 ``test=release``             every slice's head on each of the 32 unreleased-list entries
-                             while segments are held, then released
+                             while segments are held, then released, and with the link
+                             held so that only the head covers a record
 ``test=crossing``            the watermark crossing a multiple of 2^18 with live entries,
-                             and words written before a sequence-base write staying dead
+                             and words written before a sequence-base write staying dead,
+                             in even and odd buckets
 ============================ =============================================================
 
-Five mutants of the bucket ages and the liveness window remain out of reach: they show
-at the ports only after the watermark has moved 2^18 to 2^19 sequence numbers (a trial run
-of 525,834 cycles took 32 s, too long for the bench).
+Mutants of the bucket ages' stepping and of the sealer's age saturation remain out of
+reach: they show at the ports only after the watermark has moved 2^19 sequence numbers
+without a sequence-base write, which sets every age back to 2, or after a segment has been
+held open for 65,535 cycles (a trial run of 525,834 cycles took 32 s, too long for the
+bench). A mutant that drops the reset of a head stage's register cannot reach an output
+once a reset has acted, since the slice holds its own reset one cycle longer.
 
 The protocol models (``make model``) check the message rules and the slice pipeline at
 their smallest colliding sizes; ``model/README.rst`` lists what each leaves out. Deadlock

@@ -108,3 +108,17 @@ reads 4.58% on VDD and 4.76% on VSS at the middle of u_slice4 and u_slice7, wher
 own cells read 1.26% and 1.38%; ``make top-ir`` reads 1.11% and 1.31%. Mutants are 24 of
 30 caught, against 26. The report's lines are in ``wls_top_signoff_run5.txt``, the
 slice's run 6 in ``wls_slice_signoff_run6.txt``.
+
+Mutants at the top
+------------------
+
+Run 5 caught 24 of the top's 30 mutants, against 26. The testbench of commit ``0a95516``
+adds checks to five existing runs, each aimed at a survivor's reason: no address phase
+had landed in the second cycle of an ERROR response, the watermark's high offset bits were
+never set while one segment alone held it, no bucket was looked up after a core reset had
+cleared it, the stay-dead check after a base write covered even buckets only, and the
+release run opened the window in which only a slice's head covers a record for two slices
+only. The mutants check alone on that testbench (same draw) caught 29 of 30, and 18 of 20
+in control logic, in 1,396 s. The survivor drops the reset of a head stage's register,
+which cannot reach an output once a reset has acted. The twelve runs take 14.9 s on the
+RTL. No whole top run has been made on this testbench.
