@@ -121,4 +121,6 @@ release run opened the window in which only a slice's head covers a record for t
 only. The mutants check alone on that testbench (same draw) caught 29 of 30, and 18 of 20
 in control logic, in 1,396 s. The survivor drops the reset of a head stage's register,
 which cannot reach an output once a reset has acted. The twelve runs take 14.9 s on the
-RTL. No whole top run has been made on this testbench.
+RTL. The bench and gatesim checks alone on this testbench pass at both levels, 24 of 24
+gate-level runs each. No whole top run has been made on it, and ``make ci`` on commit
+``8aaf629`` passed 8 of 8 steps in 29 minutes on a clean clone.

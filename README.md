@@ -15,7 +15,8 @@ off**: its whole run 5 ends SIGNOFF OPEN, with every check passed but two that s
 `signoff/pending`. One is the IR drop check, whose model of a hardened block's current does
 not serve the slices (a `tool:` row, with the project's own drop analysis standing in). The
 other was mutants (24 of 30 caught), which the testbench of commit `0a95516` raises to 29
-of 30 in a run of the mutants check alone; no whole top run has been made on that
+of 30 in a run of the mutants check alone, and passes the bench and gatesim checks of both
+levels (24 of 24 gate-level runs each); no whole top run has been made on that
 testbench. The RTL is frozen. The table names the run behind each figure, and the runs are described in
 `runs/`. The figures come from the layouts of commit `6feae53`: the top's whole run 5 and
 the own checks ran on it, and the slice's whole run 6 on commit `9048e21` read the same
