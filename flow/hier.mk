@@ -74,3 +74,30 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every level and check passed"
+
+# Cells of the top by unit, synthesized (a run with the modules kept) and placed (the
+# final DEF, by instance name and, for cells without one, by what they connect). The
+# final DEF is read as it stands and not rebuilt.
+TOP_UNITS_OUT     := $(HIER_OUT)/top_units
+TOP_UNITS_NETLIST := $(TOP_UNITS_OUT)/wls_top.v
+TOP_UNITS_DEF     ?= $(TOP_FINAL)/wls_top.def
+TOP_UNITS_CPUS    ?= $(HIER_PNR_CPUS)
+TOP_UNITS_THREADS ?= $(HIER_PNR_THREADS)
+
+.PHONY: top-units
+top-units: $(TOP_UNITS_NETLIST) $(call hashed,flow/scripts/unit_count.py)
+	rm -f $(HIER_OUT)/top_units.txt
+	taskset -c $(TOP_UNITS_CPUS) python3 flow/scripts/unit_count.py --top wls_top --netlist $(TOP_UNITS_NETLIST) --def $(TOP_UNITS_DEF) \
+	  $(foreach lef,$(LEVEL_CELL_LEFS) $(SLICE_ABSTRACT_LEF),--lef $(lef)) --block wls_slice \
+	  --split u_seal_track --split u_register_block --out $(HIER_OUT)/top_units.txt
+	@cat $(HIER_OUT)/top_units.txt
+
+$(TOP_UNITS_NETLIST): $(call hashed,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl tools/synth_units.tcl)
+	mkdir -p $(@D)
+	SYNTH_TOP=wls_top SYNTH_SOURCES="$(TOP_RTL)" SYNTH_BLACKBOXES=wls_slice \
+	SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(KIT_SLOW_LIBS) $(SLICE_ABSTRACT_LIB)" \
+	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SLICE_ABSTRACT_LEF)" \
+	SYNTH_OUT=$(@D) SYNTH_THREADS=$(TOP_UNITS_THREADS) \
+	taskset -c $(TOP_UNITS_CPUS) $(SYNTH) tools/synth_units.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -25 $(@D)/synth.log; exit 1; }
