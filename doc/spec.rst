@@ -522,6 +522,9 @@ that the placed count per slice, from the trial placement plus the expected cloc
 hold buffers (three to five on each of the 552 SRAM inputs), comes nearest 25,000. Ways set
 capacity and precision, not the rate, because a full bucket merges.
 
+Size of the slice
+~~~~~~~~~~~~~~~~~
+
 ================================ ============= =============================================
 Count                            Cells         Source
 ================================ ============= =============================================
@@ -531,11 +534,123 @@ slice, synthesized, 7 and 6 ways 12,217 and    trial syntheses of the slice alon
 slice, placed, 8 ways            15,236        trial placement, plus 1,476 taps
 slice, expected when routed      17,000 to     placed count plus 1,700 to 2,800 hold and
                                  18,000        clock-tree buffers
+slice, routed, 8 ways            19,812        final layout, plus 1,476 taps
 ================================ ============= =============================================
 
 Even at eight ways the slice comes out well below the estimate, so WAYS stays at 8, the
 largest legal value, and the planned size is corrected to about 18,000 cells per slice
 instead of padding the design.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The architecture plan gives the top as one figure, with no split by unit. The top synthesizes to 33,927
+cells, 8,801 of them flip-flops, and its final layout holds 43,585 cells without the
+slices, taps, row ends and fill. The synthesized count is 1.06 times the top's locked
+32,000 cells, inside the sign-off's bar of 1.5 times.
+
+The table below splits both counts by RTL instance. The synthesized column comes from a
+second run of the same synthesis script with the modules kept. That run optimizes across
+module borders as the flat run does and then puts each cell into the module it came from.
+It ends at 34,890 cells, 963 above the flat run, because synthesis keeps a build of lower
+effort there. In the final layout only the flip-flops, the clock gates and two tie cells
+carry their instance path in their names. Every other cell is counted in the one unit whose
+flip-flops its fanout reaches, or else in the one unit that drives it, so the logic of the
+``u_seal_track`` wrapper lands in the three units it joins. Buffers that feed only scan
+inputs are counted with scan, and cells that reach several units both ways are counted as
+shared. The added column holds the buffers that the layout inserted (hold, repair, port and
+tree buffers). ``make top-units`` remakes the table from the final layout; the figures
+here are from the top's final layout of commit ``6feae53``.
+
+============================== ================================ ====== ===== ====== =====
+Unit                           Instances                        Synth. Flops Placed Added
+============================== ================================ ====== ===== ====== =====
+sequencer                      ``u_sequencer``                  730    248   1,883  920
+dispatch                       ``u_dispatch``                   612    189   773    50
+completion unit                ``u_completion``                 432    126   613    121
+spine registers, reset fan-out ``wls_top`` itself,              1,488  209   1,616  1,000
+                               ``u_far_gate``
+return buffers                 ``g_return[0:7].u_buffer``       10,097 3,344 11,647 1,493
+merge points                   ``g_merge[0:3].u_stage``         173    20    148    6
+through FIFOs                  ``g_through[1:3].u_buffer``      4,603  1,281 4,643  344
+head stages                    ``g_head[0:3].*.u_stage``        1,082  252   1,187  134
+sealer                         ``u_seal_track.u_sealer``        3,911  803   4,639  475
+release tracker                ``u_seal_track.u_tracker``       3,303  1,159 3,548  158
+watermark                      ``u_seal_track.u_watermark``     6,331  765   6,979  642
+wrapper of the three above     ``u_seal_track`` itself          323    0     0      0
+register block, core side      ``u_register_block.u_core_regs`` 1,602  323   1,732  165
+                               and its four ``u_sync_*``
+AHB slave                      ``u_register_block.u_ahb_slave`` 197    78    277    65
+reset synchronizers            ``u_core_reset_sync``,           6      4     27     14
+                               ``u_ahb_reset_sync``
+scan enable, chains, outputs                                    0      0     2,943  2,942
+clock trees                                                     0      0     626    626
+shared between units                                            0      0     304    197
+total                                                           34,890 8,801 43,585 9,352
+============================== ================================ ====== ===== ====== =====
+
+Most of the flip-flops are storage that this specification describes, and the rest are
+pipeline registers for the period, on the spine, in the head chain and in the watermark.
+
+========================= ===== ==========================================================
+Unit                      Flops What they hold
+========================= ===== ==========================================================
+return buffers            3,344 three 137-bit records per slice (3,288), pointers and
+                                counts
+through FIFOs             1,281 three 140-bit records (with the slice number) at each of
+                                merge points 1 to 3 (1,260), pointers and counts
+release tracker           1,159 state, generation and lowest of 32 segments (960), free
+                                list of 32 ids (160), acknowledgment register, pointers
+sealer                    803   input FIFO of three records (420), link queue of two
+                                120-bit descriptors (240), filling segment (131)
+watermark                 765   five stages of the minimum (320 in the first) and the
+                                watermark, with 180 for copies of it taken for the offsets
+register block, AHB slave 401   seven 32-bit counters (224), read data in both domains
+                                (64), settings and sequence base (49), the access in both
+                                domains (56), four synchronizers (8)
+head stages               252   both slice heads and the chain value per column, 21 bits
+                                each
+sequencer                 248   two-entry skid buffer of descriptors with slice and
+                                malformed mark (200), next sequence number and acceptance
+                                count (40)
+spine registers           209   descriptor bus for columns 2 and 3 (117), two watermark
+                                copies (40), floor (20), valids, credits, release
+                                strobes and resets
+dispatch                  189   bus register (117), eight credit counters (32), floor
+                                (20), recent sends (12)
+completion unit           126   shown and pending completions (86), watermark copy and
+                                oldest undelivered number (40)
+merge points              20    turn and credits
+reset synchronizers       4     two stages each
+========================= ===== ==========================================================
+
+The records alone come to 4,968 bits in three-entry buffers, and each bit costs a
+flip-flop, an inverter and a read multiplexer cell, so one return buffer synthesizes to
+1,262 cells for its 418 flip-flops. The inverters come from the flip-flops themselves.
+Those that the flow uses have only an inverted output, and synthesis keeps the polarity of
+every register so that the equivalence check can pair them. In the final layout 6,095 of the
+8,801 flip-flops drive an inverter, and flip-flops and those 6,112 inverters alone make
+14,913 cells, nearly the whole planned 16,000.
+
+The watermark is the largest unit after the return buffers, with 8.3 synthesized cells per
+flip-flop against 4.3 in the head stages, which take the same kind of minimum. It takes
+each of its 35 inputs as an offset from a copy of the watermark before the minimum (35
+subtractions of 20 bits) and adds the copy back to the result, where the head stages order
+their values by the sign of the difference alone. Ordering by sign here too would remove
+the offsets, the adder and the 180 flip-flops of copies, at an estimated 3,000 cells (from
+the head stages' rate, not from a synthesis run). That change needs a valid bit through the
+minimum in place of the empty value ``20'hFFFFF`` and is not made in this release, so the
+watermark stays as frozen and the count above stands.
+
+The layout adds 9,352 cells. Of its 3,526 hold buffers, 2,306 sit on scan chain links and
+568 behind the 96 ``host_desc_data`` inputs (about six a bit, ahead of the sequencer's skid
+buffer). With the 96 input buffers, they make most of the sequencer's growth. The 4,324
+repair buffers are mostly in the return buffers (1,139), the top's own spine registers
+(1,000) and the watermark (640).
+
+No function is padded or cut. The planned size of the top is corrected to about 34,000
+synthesized and 44,000 placed cells. With the eight routed slices of 19,812 cells each, the
+engine holds 202,081 placed cells without taps and fill, against the 216,000 planned.
 
 RTL freeze
 ----------
