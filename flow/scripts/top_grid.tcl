@@ -44,7 +44,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch 
 
 # M7 straps on free tracks
 # M7 is a signal layer with every third track blocked, so the straps are
-# minimum width on free tracks. Each stands on the free track just west of a
+# minimum width on free tracks. No wider strap fits: the layer's widths are
+# 32 nm or 160 nm and more, a 160 nm wire needs 72 nm to a wire on the blocked
+# track, which leaves no room between blocked tracks, and the deck wants a V6 cut
+# exactly as wide as the M7 above it. Each stands on the free track just west of a
 # blocked one: on the other free track the grid made no V6 cuts to the
 # slices' M6 stripes. VSS runs half a strap pitch east of VDD.
 set m7 [$tech findLayer M7]
@@ -72,7 +75,11 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_strap_pi
   -pitch $m7_strap_pitch -offset $m7_offset -starts_with POWER
 
 # M8 mesh
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+# M8 carries no signal at the top, so its straps are as close as the layer allows:
+# 1.6 um wide with 1.1 um between VDD and VSS (the deck wants 1 um beside any long
+# M8 edge). Each slice's M7 straps then reach an M8 strap of their net within 2 um,
+# where a pitch of 25 um left up to 12 um of 32 nm M7 in the way.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 
 # M9 under the bumps
 # Each rail has a bump every 50 um, the two rails offset by half a pitch in
