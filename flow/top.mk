@@ -107,13 +107,15 @@ top-audit top-audit-broken: PNR_THREADS = $(TOP_PNR_THREADS)
 # repair at both corners
 top-cts: $(TOP_OUT)/5_cts.odb
 $(TOP_OUT)/5_cts.odb: $(TOP_OUT)/3_scan.odb $(SLICE_ABSTRACT_FAST_LIB) $(call hashed,$(TOP_BACK_INPUTS) \
-		flow/scripts/top_cts.tcl flow/scripts/top_clocks.tcl $(wildcard tools/hooks/top_cts_*.tcl) \
+		flow/scripts/top_cts.tcl flow/scripts/top_clocks.tcl flow/scripts/slice_clock.tcl \
+		$(wildcard tools/hooks/top_cts_*.tcl) \
 		tools/hooks/top_repair_settings.tcl)
 	$(top_back_env) STAGE_IN=$< $(call RUN_PNR,flow/scripts/top_cts.tcl,$(TOP_OUT)/logs/5_cts.log)
 
 # Global route, repair on its wires, detailed route
 top-route: $(TOP_OUT)/6_route.odb
 $(TOP_OUT)/6_route.odb: $(TOP_OUT)/5_cts.odb $(call hashed,$(TOP_BACK_INPUTS) flow/scripts/top_route.tcl \
+		flow/scripts/slice_clock.tcl \
 		$(wildcard tools/hooks/top_route_*.tcl) tools/hooks/top_repair_settings.tcl)
 	$(top_back_env) STAGE_IN=$< $(call RUN_PNR,flow/scripts/top_route.tcl,$(TOP_OUT)/logs/6_route.log)
 

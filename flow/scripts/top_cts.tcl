@@ -140,61 +140,13 @@ set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Slice clock pins on a late branch
-# The tree builder balances the slices' pins only coarsely. On the first routed top it
-# fed slices 4 and 5 through the east branch, 25 ps later at FF than the top's
-# registers in the flat timing, against the 20 ps alignment that hold across the
-# boundary needs. A leaf buffer whose slice pins arrive more than 12 ps after those of
-# the earliest leaf is driven from one tree level higher, through as many delay
-# buffers beside it as bring it back to within 6 ps of the earliest.
-proc slice_leaves {} {
-  set leaves {}
-  foreach pin [get_pins u_slice*/core_clk] {
-    set leaf [driver_of [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]]
-    dict lappend leaves [$leaf getName] [get_property $pin arrival_max_rise]
-  }
-  return [dict map {name times} $leaves {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
-}
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-set leaves [slice_leaves]
-set earliest [tcl::mathfunc::min {*}[dict values $leaves]]
-set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-dict for {name arrival} $leaves {
-  puts [format "cts: %s reaches its slice pins at %.1f ps, %.1f ps after the earliest leaf" \
-    $name $arrival [expr {$arrival - $earliest}]]
-  if {$arrival - $earliest <= 12.0} continue
-  set leaf [$block findInst $name]
-  set branch [driver_of [[$leaf findITerm A] getNet]]
-  if {$branch eq "NULL" || [$branch findITerm A] eq "NULL"} continue
-  set higher [[$branch findITerm A] getNet]
-  [$leaf findITerm A] disconnect
-  [$leaf findITerm A] connect $higher
-  lassign [$leaf getLocation] x y
-  for {set count 0} {$count < 6} {incr count} {
-    estimate_parasitics -placement
-    set now [dict get [slice_leaves] $name]
-    if {$now >= $earliest - 6.0} break
-    set buffer [odb::dbInst_create $block $delay_master ${name}_delay_$count]
-    set net [odb::dbNet_create $block ${name}_delay_${count}_out]
-    $net setSigType CLOCK
-    set input [[$leaf findITerm A] getNet]
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $net
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  puts [format "cts: %s now driven from %s through %d delay buffers, at %.1f ps" $name \
-    [$higher getName] $count $now]
-}
+# Slice clock feed, balanced against the top's registers
+source $::env(FLOW_SCRIPTS)/slice_clock.tcl
+slice_clock::read_views $::env(SLICE_ABSTRACT_FAST_LIB) $::env(SLICE_ABSTRACT_LIB)
+slice_clock::report [slice_clock::offsets] "cts: tree builder"
+slice_clock::build
+slice_clock::trim {detailed_placement; estimate_parasitics -placement}
+slice_clock::report [slice_clock::offsets] "cts: slice clock feed" $::env(TOP_REPORTS)/5_cts_slice_clock.txt
 global_connect
 
 # Setup and hold repair

@@ -33,6 +33,14 @@ run_hook top_route_clock_layers
 global_route
 estimate_parasitics -global_routing
 
+# Slice clock feed set again on the global routes, which the placement's estimate of
+# the long clock wires misses by up to 25 ps
+source $::env(FLOW_SCRIPTS)/slice_clock.tcl
+slice_clock::read_views $::env(SLICE_ABSTRACT_FAST_LIB) $::env(SLICE_ABSTRACT_LIB)
+rules::pad_cells top
+slice_clock::trim {detailed_placement; global_route; estimate_parasitics -global_routing}
+slice_clock::report [slice_clock::offsets] "route: slice clock feed" $reports/6_groute_slice_clock.txt
+
 # Repair on global routes
 # A tenth of each slew limit is kept in hand, since sign-off read 325 ps (limit 320)
 # on one long net that the routed estimate had passed.
