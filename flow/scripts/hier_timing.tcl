@@ -259,16 +259,16 @@ section skew {
   }
 
   # Offset of each slice's mean arrival from the top's
-  # The specification aligns the top tree to the slices within 20 ps at FF for hold
-  # across the boundary. Hold is timed above, so a larger offset is only noted.
+  # The specification aligns the top tree to the slices within 20 ps, which the
+  # slice clock feed holds at both corners.
   set offsets {}
   foreach slice $slices {
     set offset [expr {[dict get $means $slice] - [dict get $means top]}]
     figure ${slice}_offset_ps $offset
     lappend offsets [expr {abs($offset)}]
     puts $channel [format "%s mean arrival %+.1f ps from the top's" $slice $offset]
-    if {$corner eq "FF" && abs($offset) > 20} {
-      lappend notes [format "%s mean arrival %+.1f ps from the top's, beyond the 20 ps alignment" \
+    if {abs($offset) > 20} {
+      miss [format "%s mean arrival %+.1f ps from the top's, beyond the 20 ps alignment" \
         $slice $offset]
     }
   }
