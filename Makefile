@@ -31,30 +31,44 @@ help:
 model:
 	$(MAKE) -C model
 
-# Landing checks: each step's verdict goes into build/ci/, and the last line counts them
+# Landing checks: each step's verdict goes into build/ci/, and the last line counts them.
+# The function checks of the two levels run beside the layout chain, on cores of their
+# own; the reset and scan checks and the slice's early sign-off follow the slice's
+# placement beside its back end. A step that fails leaves the others running.
 CI_OUT := build/ci
 CI_STEPS := ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice ci-top-synth ci-early-top \
 	xcheck-slice scan-slice
+CI_JOBS := 4
 
 ci:
 	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS))
 	@for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
-	    echo pass > $(CI_OUT)/$$step.verdict; tail -3 $(CI_OUT)/$$step.log; \
-	  else \
-	    echo fail > $(CI_OUT)/$$step.verdict; tail -25 $(CI_OUT)/$$step.log; \
-	  fi; \
+	  echo "=== $$step ($$(cat $(CI_OUT)/$$step.time) s)"; \
+	  if grep -q pass $(CI_OUT)/$$step.verdict; then tail -3 $(CI_OUT)/$$step.log; else tail -25 $(CI_OUT)/$$step.log; fi; \
 	done
-	@passed=$$(grep -l pass $(CI_OUT)/*.verdict | wc -l); failed=$$(grep -l fail $(CI_OUT)/*.verdict | wc -l); \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@passed=$$(grep -l pass $(CI_OUT)/*.verdict | wc -l); failed=$$(grep -L pass $(CI_OUT)/*.verdict | wc -l); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
+
+# Order inside the layout chain
+ci-step-ci-early-slice: ci-step-scan-slice
+ci-step-scan-slice: ci-step-xcheck-slice
+ci-step-xcheck-slice: ci-step-ci-slice-flow
+ci-step-ci-early-top: ci-step-ci-top-synth
+ci-step-ci-top-synth: ci-step-ci-slice-flow
+
+ci-step-%:
+	@start=$$(date +%s); echo "=== $* started"; \
+	if $(MAKE) --no-print-directory $* > $(CI_OUT)/$*.log 2>&1; then \
+	  echo pass > $(CI_OUT)/$*.verdict; else echo fail > $(CI_OUT)/$*.verdict; fi; \
+	echo $$(( $$(date +%s) - start )) > $(CI_OUT)/$*.time; echo "=== $* $$(cat $(CI_OUT)/$*.verdict)"
 
 # Function checks on the RTL at both levels
 ci-signoff-slice:
-	signoff run signoff/wls_slice.toml --only lock,design,bench,coverage,mutants
+	taskset -c 8-11 signoff run signoff/wls_slice.toml --only lock,design,bench,coverage,mutants -j 4
 
 ci-signoff-top:
-	signoff run signoff/wls_top.toml --only lock,design,bench,coverage,mutants
+	taskset -c 12-14 signoff run signoff/wls_top.toml --only lock,design,bench,coverage,mutants -j 3
 
 # Slice flow through global placement, its checks and equivalence
 ci-slice-flow: ci-slice
