@@ -69,19 +69,15 @@ write_db $::env(TOP_OUT)/6_1_groute.odb
 # read before another attempt.
 detailed_route -output_drc $reports/6_route_drc.rpt -droute_time_limit 3600 -verbose 1
 
-# Nets with markers away from the slice pins routed again
-# The slice's abstract covers its pin band on M5 with one obstruction, so the router
-# keeps spacing markers at a few pins of every slice that it cannot clear and the
-# sign-off check does not report. Any other marker is worth a second route of its nets,
-# which cleared an end-of-line marker beside a slice pin.
+# Nets with markers routed again
+# A second route of a marker's nets cleared an end-of-line marker beside a slice pin.
 set channel [open $reports/6_route_drc.rpt]
 set markers [split [read $channel] \n]
 close $channel
 set rerouted {}
 for {set i 0} {$i < [llength $markers]} {incr i} {
-  if {![regexp {violation type: (.*)$} [lindex $markers $i] -> kind]} continue
+  if {![string match "violation type:*" [lindex $markers $i]]} continue
   set sources [lindex $markers [expr {$i + 1}]]
-  if {$kind eq "Metal Spacing" && [regexp {inst:u_slice} $sources]} continue
   foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
     if {$name ni $rerouted} {
       lappend rerouted $name
