@@ -62,9 +62,19 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 # would be held against the fabric registers' one-period crossing bound.
 set_case_analysis 0 [get_ports scan_en]
 set scan_share [expr {0.40 * $core_period}]
-set scan_inputs [get_ports {scan_in[*]}]
+set fabric_scan_input [get_ports {scan_in[19]}]
+set scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ne [get_full_name $fabric_scan_input]} {
+    lappend scan_inputs $port
+  }
+}
 set_input_delay {*}$core_outside -max $scan_share $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
+# Chain 19 holds the fabric-domain flip-flops, so its input is budgeted in AHB time.
+# Budgeted in core time, it was held to the one-period bound between the clocks.
+set_input_delay {*}$ahb_outside -max [expr {0.40 * $ahb_period}] $fabric_scan_input
+set_input_delay {*}$ahb_outside -min 0 $fabric_scan_input
 set_output_delay {*}$core_outside -max $scan_share [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
