@@ -707,7 +707,9 @@ Run                          What it shows
                              id held alone at bases 0x5FC00 and 0xAFC00
 ``test=seal``                seal by count and by timeout, threshold and timeout changes
                              in each state of a filling segment, a malformed descriptor
-                             between two operations on one bucket
+                             between two operations on one bucket, a segment held open
+                             for 65,600 cycles behind a full link queue, which must seal
+                             by timeout as soon as the queue drains
 ``test=backpressure``        host ready held low through the 2^16 window, link stalls
 ``test=resets``              each reset alone in mid-traffic, both together, at the
                              minimum lengths, from a random start, with an access in the
@@ -724,17 +726,34 @@ Run                          What it shows
                              held so that only the head covers a record
 ``test=crossing``            the watermark crossing a multiple of 2^18 with live entries,
                              and words written before a sequence-base write staying dead,
-                             in even and odd buckets
+                             in even and odd buckets; then 2^19 sequence numbers without
+                             a base write, after which words from before the base write
+                             stay dead over two steps of the ages (slices 6 and 7, every
+                             bucket), every way of a bucket is dead one step after its
+                             write with the watermark 2^18 to 2^19 past it, and every
+                             bucket is dead two steps after its write once bit 19 of the
+                             difference has wrapped (slices 0 to 5)
 ============================ =============================================================
 
-Mutants of the bucket ages' stepping and of the sealer's age saturation remain out of
-reach: they show at the ports only after the watermark has moved 2^19 sequence numbers
-without a sequence-base write, which sets every age back to 2, or after a segment has been
-held open for 65,535 cycles (a trial run of 525,834 cycles took 32 s, too long for the
-bench). A mutant that drops the reset of a head stage's register cannot reach an output
-once a reset has acted, since the slice holds its own reset one cycle longer.
+The crossing run is the longest of the bench (about 536,000 cycles). An age steps only
+when the watermark that the slice sees crosses a multiple of 2^18, and a sequence-base
+write sets every age to 2 in the same cycle in which the slices see the new watermark, so
+only real progress of the watermark counts: two steps need 2^18 sequence numbers and the
+wrap of bit 19 needs 2^19. The mutants of the ages and of the liveness compare sit in one
+bucket or one way, which is why the run covers every bucket and every way.
+
+Three mutants cannot reach a port under any input. Dropping the reset term from the write
+stage's clock-gate enable in the slice changes nothing: in reset the gate is enabled
+anyway, and outside reset those registers are used only while ``write_valid`` is high,
+which follows a cycle in which the gate was enabled. Dropping the reset of ``write_valid``
+shows only if the slice's reset lasts a single cycle. With two or more, the extra cycle of
+``write_valid`` falls inside the reset, and the row that it writes belongs to a bucket of
+age 2, which is written back before any use. The reset synchronizer and the spine
+registers hold the slice in reset for at least two cycles (sixteen at the minimum length).
+A mutant that drops the reset of a head stage's register cannot reach an output once a
+reset has acted, since the slice holds its own reset one cycle longer.
 
 The protocol models (``make model``) check the message rules and the slice pipeline at
 their smallest colliding sizes; ``model/README.rst`` lists what each leaves out. Deadlock
 is not model-checked yet, and the bucket ages' second step (after the watermark has moved
-2^18) is reached by neither the models' depth nor the bench's run lengths.
+2^18) is beyond the models' depth; the bench reaches it in ``test=crossing``.
