@@ -177,6 +177,6 @@ doc/images/wls_slice.png: $(SLICE_FINAL)/wls_slice.gds $(call hashed,flow/script
 	$(slice_env) IMAGE_DEF=$(SLICE_FINAL)/wls_slice.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/scripts/slice_image.tcl > $(SLICE_OUT)/logs/picture.log 2>&1
 
-# Whole sign-off of the routed slice, after its audit
+# Whole sign-off of the routed slice, after its audit; its figures go into runs/signoff.csv
 slice-signoff: slice-audit slice-views
-	signoff run signoff/wls_slice.toml
+	signoff run signoff/wls_slice.toml --record

@@ -163,6 +163,6 @@ doc/images/wls_top_routed.png: $(TOP_FINAL)/wls_top.gds $(call hashed,flow/scrip
 	$(top_env) IMAGE_DEF=$(TOP_FINAL)/wls_top.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/scripts/top_image.tcl > $(TOP_OUT)/logs/picture.log 2>&1
 
-# Whole sign-off of the routed top, after its audit
+# Whole sign-off of the routed top, after its audit; its figures go into runs/signoff.csv
 top-signoff: top-audit
-	signoff run signoff/wls_top.toml
+	signoff run signoff/wls_top.toml --record
