@@ -33,6 +33,12 @@ M7 strap ends              top       partial  0         0        met       --   
 tree aligned to slices     top       partial  0 (+29.7) 0        +11.1     --    --        6,782
 top sign-off, run 4        top       signed   0 (+29.7) 0        +11.1     --    0         6,782
 M7 straps every 30 tracks  top       routed   0 (+16.3) 0        +8.0      --    72 (rt)   see record
+M8 straps every 5.4 um     top       partial  --        --       --        --    --        ir 1.80%
+slice clock feed           top       routed   0 (+20.3) 0        +9.6      --    72 (rt)   see record
+pin band as drawn          top       routed   0 (+24.5) 0        +1.1      --    0 (rt)    see record
+clean rebuild, first top   top       partial  -23.3     -23.3    +6.2      --    --        see record
+slice sign-off, run 7      slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+top sign-off, run 6        top       signed   0 (+46.3) 0        +9.4      --    0         6,889
 ========================== ========= ======== ========= ======== ========= ===== ========= ==========================
 
 Records:
@@ -44,3 +50,6 @@ Records:
 * ``wls_top_backend.rst``: the top from scan and clock trees to its first whole sign-off.
 * ``second_pass.rst``: the gate-level start, the strap ends, flat timing, the tree's
   alignment, the top's supply straps and the last whole runs of both levels.
+* ``top_pin_access.rst``: the slice abstract's pin band and the router's markers.
+* ``third_pass.rst``: the top's third supply grid, the slice clock feed, the clean
+  rebuild and both levels' passing whole runs.
