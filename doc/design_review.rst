@@ -175,8 +175,9 @@ refers to a deliberately broken model of ``make -C model broken``.
      - The 100 ps hierarchy skew cannot be spent at the slice boundary, and nothing measured it.
      - M
      - Top tree aligned to the slice within 20 ps at FF, skew reported by the flat-timing script.
-     - Flat timing at SS and FF: skew 56.2 ps at FF, but the final top misses the alignment
-       (slices 0 to 3 up to 29.9 ps late at FF), which stays open.
+     - The clock tree stage balances a slice clock feed against the top's registers at FF and
+       SS, and the flat-timing script fails an offset over 20 ps at either corner. On the
+       final top every slice is within 3.2 ps, and the skew is 21.4 ps at SS and 23.9 ps at FF.
    * - R31
      - The slice utilization definition differs from sign-off's figure.
      - L

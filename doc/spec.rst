@@ -504,7 +504,11 @@ slice ports         70% of 943 ps (the spine's)   660 ps, the slice keeping 283 
 Every slice port is registered inside the slice by a flip-flop next to its pin. Hold
 across the boundary leaves room for only about 20 ps of clock offset between the levels
 at the fast corner, so the top tree is aligned to the slice's pin-to-register latency
-within 20 ps there, and the SRAM clock pins hang on the register tree. The core clock skew
+within 20 ps there (and at the slow corner too), and the SRAM clock pins hang on the
+register tree. The slices' clock pins get a feed of their own: a leaf buffer for each
+column of two slices, a trunk along the spine with equal branches, and a delay set so
+that a slice's mean register arrival, its pin's arrival plus the mean insertion delay of
+its timing view, matches the mean arrival at the top's registers. The core clock skew
 through the hierarchy must stay within 100 ps. The watermark and head paths are
 pipelined, because a late watermark is safe.
 
