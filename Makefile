@@ -32,11 +32,10 @@ model:
 	$(MAKE) -C model
 
 # Landing checks: each step's verdict goes into build/ci/, and the last line counts them.
-# The function checks of the two levels run beside the layout chain: the slice's on
-# cores of their own, and the top's, the longest step, on the rest, which it shares with
-# the layout chain for that chain's first minutes. The reset and scan checks and the
-# slice's early sign-off follow the slice's placement beside its back end. A step that
-# fails leaves the others running.
+# The function checks of the two levels are the longest steps, both bound by building
+# the bench, so each takes half the cores; the layout chain shares them for its first
+# minutes. The reset and scan checks and the slice's early sign-off follow the slice's
+# placement beside its back end. A step that fails leaves the others running.
 CI_OUT := build/ci
 CI_STEPS := ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice ci-top-synth ci-early-top \
 	xcheck-slice scan-slice
@@ -67,10 +66,10 @@ ci-step-%:
 
 # Function checks on the RTL at both levels
 ci-signoff-slice:
-	taskset -c 8-11 signoff run signoff/wls_slice.toml --only lock,design,bench,coverage,mutants -j 4
+	taskset -c 0-6 signoff run signoff/wls_slice.toml --only lock,design,bench,coverage,mutants -j 7
 
 ci-signoff-top:
-	taskset -c 0-7,12-14 signoff run signoff/wls_top.toml --only lock,design,bench,coverage,mutants -j 11
+	taskset -c 7-14 signoff run signoff/wls_top.toml --only lock,design,bench,coverage,mutants -j 8
 
 # Slice flow through global placement, its checks and equivalence
 ci-slice-flow: ci-slice
