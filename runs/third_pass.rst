@@ -1,5 +1,5 @@
 Third pass: the top's supply, the slice clock feed, pin access and a clean rebuild
-=================================================================================
+==================================================================================
 
 This pass closed the two rows that the top's run 5 left open, took the router's markers
 at the slice pins away, reached the last surviving mutants with short runs, and ended
