@@ -34,6 +34,14 @@ slice_env = FLOW_SCRIPTS=flow/scripts SLICE_OUT=$(SLICE_OUT) SLICE_NETLIST=$(SLI
 	KIT_SRAM_LEF=$(KIT_SRAM_LEF) KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_FAST_LIBS="$(KIT_FAST_LIBS)" \
 	KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS)
 
+# Sessions of the slice keep their own cores and threads when a top target asks for
+# them, since a layout repeats exactly only at the same thread count
+SLICE_PNR_CPUS    ?= 0-7
+SLICE_PNR_THREADS ?= 8
+$(SLICE_OUT)/%: PNR_CPUS = $(SLICE_PNR_CPUS)
+$(SLICE_OUT)/%: PNR_THREADS = $(SLICE_PNR_THREADS)
+$(SLICE_OUT)/%: SYNTH_THREADS = $(SLICE_PNR_THREADS)
+
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-image \
 	slice-check ci-slice
 
