@@ -18,6 +18,7 @@ include flow/slice.mk
 include flow/top.mk
 include tests/checks.mk
 include flow/hier.mk
+include flow/handoff.mk
 
 .PHONY: help model ci ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice \
 	ci-top-synth ci-early-top

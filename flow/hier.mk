@@ -62,10 +62,11 @@ top-ir:
 	@cat $(HIER_OUT)/ir/top_ir.txt
 
 # Whole sign-off, outside CI: every level from its sources to GDS and through the
-# sign-off command, then the project's own checks. Every step runs, and the steps
-# that failed are listed at the end.
+# sign-off command, then the project's own checks, the audits on their broken copies
+# and the hand-off views. Every step runs, and the steps that failed are listed at
+# the end.
 SIGNOFF_STEPS := slice-signoff top-signoff hier-timing level-checks top-ir xcheck-slice xcheck-top \
-	scan-slice scan-top
+	scan-slice scan-top slice-audit-broken top-audit-broken handoff
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

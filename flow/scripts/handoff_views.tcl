@@ -1,0 +1,278 @@
+# Hand-off views of a routed level: the top's abstract, a timing model of one corner,
+# the constraints of one mode as read, or the netlist with physical cells and the pins
+
+source $::env(FLOW_SCRIPTS)/flow_util.tcl
+set level $::env(HANDOFF_LEVEL)
+set out $::env(HANDOFF_OUT)
+set view $::env(HANDOFF_VIEW)
+
+# Library of each corner, the slice's own view at the top
+proc read_corner_libs {corner} {
+  set libs [dict get {slow KIT_SLOW_LIBS fast KIT_FAST_LIBS typical KIT_TYP_LIBS} $corner]
+  foreach lib $::env($libs) {
+    read_liberty -corner $corner $lib
+  }
+  if {$::env(HANDOFF_LEVEL) eq "wls_top"} {
+    read_liberty -corner $corner $::env(HANDOFF_SLICE_VIEWS)/wls_slice_$corner.lib
+  }
+}
+
+# Rectangles as LEF lines, from {x1 y1 x2 y2} in DBU
+proc lef_rects {rects dbu indent} {
+  lmap rect $rects {
+    format "%sRECT  %s %s %s %s ;" $indent {*}[lmap value $rect {expr {double($value) / $dbu}}]
+  }
+}
+
+# The top's abstract
+# The abstract closes M7 over the whole block, so its obstruction there is redrawn
+# as stripes that leave every blocked track open for the chip's routes, with the
+# spacing of a neighbouring track on each side. The supply pins are the M9 strap
+# pieces under each bump, the rest of the straps an obstruction. Implant and well
+# layers are left out, since only routing and cut layers bind a router.
+if {$view eq "lef"} {
+  source $::env(FLOW_SCRIPTS)/rules.tcl
+  read_db $::env(HANDOFF_DB)
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDefUnits]
+  set die [$block getDieArea]
+  set raw $out/lef/$level.abstract.lef
+  write_abstract_lef -bloat_factor 10 $raw
+
+  # Open corridors of M7
+  set m7 [$tech findLayer M7]
+  set pitch [expr {round([$m7 getPitch])}]
+  set half_width [expr {[$m7 getWidth] / 2}]
+  set corridors {}
+  foreach centre [rules::blocked_tracks top] {
+    lappend corridors [list [expr {max([$die xMin], $centre - $pitch + $half_width)}] \
+      [expr {min([$die xMax], $centre + $pitch - $half_width)}]]
+  }
+  set m7_obstruction {}
+  set left [$die xMin]
+  foreach corridor $corridors {
+    lassign $corridor open_left open_right
+    if {$open_left > $left} {
+      lappend m7_obstruction [list $left [$die yMin] $open_left [$die yMax]]
+    }
+    set left $open_right
+  }
+  if {$left < [$die xMax]} {
+    lappend m7_obstruction [list $left [$die yMin] [$die xMax] [$die yMax]]
+  }
+
+  # Nothing of the top may reach into a corridor
+  proc in_corridor {x1 x2 corridors} {
+    foreach corridor $corridors {
+      lassign $corridor open_left open_right
+      if {$x2 > $open_left && $x1 < $open_right} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set m7_shapes 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+        incr m7_shapes
+        if {[in_corridor [$box xMin] [$box xMax] $corridors]} {
+          error "[$net getName] M7 shape at [ord::dbu_to_microns [$box xMin]] um lies in an open track"
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $m7} continue
+        incr m7_shapes
+        if {[in_corridor [$box xMin] [$box xMax] $corridors]} {
+          error "pin [$bterm getName] at [ord::dbu_to_microns [$box xMin]] um lies in an open M7 track"
+        }
+      }
+    }
+  }
+
+  # Bump centres: the middle one of each bump's fifteen feed points
+  set bump_pad [ord::microns_to_dbu 16.0]
+  set channel [open $::env(HANDOFF_BUMPS)]
+  set bumps {VDD {} VSS {}}
+  set net ""
+  set points {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^sources\.(\S+)} $line -> net]} {
+      set points {}
+    }
+    if {[regexp {\["M9", ([0-9.]+), ([0-9.]+)\]} $line -> x y]} {
+      lappend points [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+      if {[llength $points] == 15} {
+        dict lappend bumps $net [lindex $points 7]
+        set points {}
+      }
+    }
+  }
+  close $channel
+
+  # M9 straps cut into pins under the pads and obstruction between them
+  set m9 [$tech findLayer M9]
+  set supply_ports {VDD {} VSS {}}
+  set m9_obstruction {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+        set gaps {}
+        set bottom [$box yMin]
+        foreach bump [lsort -integer -index 1 [dict get $bumps $net]] {
+          lassign $bump x y
+          set pad_left [expr {$x - $bump_pad / 2}]
+          set pad_right [expr {$x + $bump_pad / 2}]
+          if {[$box xMax] <= $pad_left || [$box xMin] >= $pad_right} continue
+          set pad_bottom [expr {max([$box yMin], $y - $bump_pad / 2)}]
+          set pad_top [expr {min([$box yMax], $y + $bump_pad / 2)}]
+          dict lappend supply_ports $net [list $x $y [list [$box xMin] $pad_bottom [$box xMax] $pad_top]]
+          if {$pad_bottom > $bottom} {
+            lappend m9_obstruction [list [$box xMin] $bottom [$box xMax] $pad_bottom]
+          }
+          set bottom $pad_top
+        }
+        if {$bottom < [$box yMax]} {
+          lappend m9_obstruction [list [$box xMin] $bottom [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {![llength [dict get $supply_ports $net]]} {
+      error "no M9 strap of $net lies under a bump"
+    }
+  }
+
+  # Rewrite the abstract
+  set channel [open $raw]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept {}
+  set section ""
+  set keep_layer 1
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line -> net]} {
+      set section supply
+      set ports {}
+      foreach item [lsort -integer -index 1 [lsort -integer -index 0 [dict get $supply_ports $net]]] {
+        dict lappend ports [lrange $item 0 1] [lindex $item 2]
+      }
+      lappend kept "  PIN $net" "    DIRECTION INOUT ;" \
+        "    USE [expr {$net eq "VDD" ? "POWER" : "GROUND"}] ;"
+      dict for {bump rects} $ports {
+        lappend kept "    PORT" "      LAYER M9 ;" {*}[lef_rects $rects $dbu "        "] "    END"
+      }
+      lappend kept "  END $net"
+      continue
+    }
+    if {$section eq "supply"} {
+      if {[regexp {^\s*END\s+(VDD|VSS)\s*$} $line]} {
+        set section ""
+      }
+      continue
+    }
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+      lappend kept $line
+      continue
+    }
+    if {$section eq "obs"} {
+      if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+        set layer [$tech findLayer $name]
+        set keep_layer [expr {$layer ne "NULL" && [$layer getType] in {ROUTING CUT} && $name ni {M7 M9}}]
+      }
+      if {[regexp {^\s*END\s*$} $line]} {
+        lappend kept "    LAYER M7 ;" {*}[lef_rects $m7_obstruction $dbu "     "]
+        lappend kept "    LAYER M9 ;" {*}[lef_rects $m9_obstruction $dbu "     "]
+        set section ""
+        lappend kept $line
+        continue
+      }
+      if {$keep_layer} {
+        lappend kept $line
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  set channel [open $out/lef/$level.lef w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+  file delete $raw
+  puts "handoff: M7 open tracks [llength $corridors], M7 shapes of the top clear of them $m7_shapes"
+  puts "handoff: supply pins VDD [llength [dict get $supply_ports VDD]], VSS [llength [dict get $supply_ports VSS]] M9 pieces under the bumps"
+}
+
+# Timing model of one corner, from constraints without driving cells
+if {$view eq "lib"} {
+  set corner $::env(HANDOFF_CORNER)
+  define_corners $corner
+  read_corner_libs $corner
+  read_db $::env(HANDOFF_DB)
+  set ::clock_tree_built 1
+  read_checked_sdc $::env(HANDOFF_SDC)
+  read_spef $::env(HANDOFF_SPEF)
+  set name [dict get {slow ss fast ff typical tt} $corner]
+  write_timing_model -library_name ${level}_$name -cell_name $level $out/lib/${level}_$name.lib
+}
+
+# Constraints of one mode as read on the final layout
+# The port budgets count from the mean clock arrival, which the source finds with a
+# helper script. Read with both corners loaded, each budget refers to the register
+# nearest the mean at both, and the file written needs no helper.
+if {$view eq "sdc"} {
+  define_corners slow fast
+  read_corner_libs slow
+  read_corner_libs fast
+  read_db $::env(HANDOFF_DB)
+  set ::clock_tree_built 1
+  read_checked_sdc $::env(HANDOFF_SDC)
+  read_spef $::env(HANDOFF_SPEF)
+  write_sdc $out/sdc/${level}_$::env(HANDOFF_MODE).sdc
+}
+
+# Netlist with taps and fill, and the pins by edge and layer
+if {$view eq "netlist"} {
+  read_db $::env(HANDOFF_DB)
+  write_verilog $out/netlist/${level}_physical.v
+
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set counts {}
+  set rows {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set distances [list \
+          west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+          south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+        set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+        set layer [[$box getTechLayer] getName]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend rows [format "%-24s %-6s %-6s %-4s %9.3f %9.3f" [$bterm getName] \
+          [string tolower [$bterm getIoType]] $edge $layer $x $y]
+        dict incr counts "$edge $layer"
+      }
+    }
+  }
+  set channel [open $out/reports/${level}_pins.txt w]
+  puts $channel "$level: signal pins by edge and layer (die [ord::dbu_to_microns [$die xMax]] x [ord::dbu_to_microns [$die yMax]] um)"
+  puts $channel ""
+  foreach key [lsort [dict keys $counts]] {
+    puts $channel [format "%-6s %-4s %5d" {*}$key [dict get $counts $key]]
+  }
+  puts $channel ""
+  puts $channel [format "%-24s %-6s %-6s %-4s %9s %9s" pin dir edge layer x_um y_um]
+  foreach row [lsort $rows] {
+    puts $channel $row
+  }
+  close $channel
+}
