@@ -13,4 +13,4 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Blockages/*" visible false
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.05 $::env(IMAGE_FILE)
+save_image -resolution 0.1 $::env(IMAGE_FILE)

@@ -6,7 +6,7 @@ foreach lef [concat $::env(KIT_TECH_LEF) $::env(KIT_CELL_LEFS) $::env(SLICE_ABST
 read_def $::env(IMAGE_DEF)
 
 # Cells and slices, without the supply mesh that covers them
-save_image -resolution 0.25 \
+save_image -resolution 0.44 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names true} \
