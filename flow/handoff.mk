@@ -113,3 +113,15 @@ $(HANDOFF_OUT)/sdc/wls_slice_%.sdc: $(SLICE_FINAL)/wls_slice.gds flow/constraint
 	$(handoff_slice_env) HANDOFF_VIEW=sdc HANDOFF_MODE=$* HANDOFF_SDC=flow/constraints/wls_slice_$*.sdc \
 	$(call RUN_PNR,flow/scripts/handoff_views.tcl,$(HANDOFF_OUT)/logs/wls_slice_sdc_$*.log)
 	$(call handoff_origin,slice-final: flow/constraints/wls_slice_$*.sdc as read on the routed slice by flow/scripts/handoff_views.tcl)
+
+# Chip route trial on the top's abstract: nets over the top on the open M7 tracks and
+# to pins on each edge. Outside make signoff, since its last result is a listed miss.
+CHIP_TRIAL_OUT ?= build/chip_trial
+.PHONY: chip-trial
+chip-trial: PNR_CPUS = $(HANDOFF_PNR_CPUS)
+chip-trial: PNR_THREADS = $(HANDOFF_PNR_THREADS)
+chip-trial: $(HANDOFF_OUT)/lef/wls_top.lef
+	mkdir -p $(CHIP_TRIAL_OUT)
+	CHIP_TRIAL_LEF=$(HANDOFF_OUT)/lef/wls_top.lef CHIP_TRIAL_OUT=$(CHIP_TRIAL_OUT) \
+	$(call RUN_PNR,tests/chip_trial/chip_trial.tcl,$(CHIP_TRIAL_OUT)/run.log)
+	@cat $(CHIP_TRIAL_OUT)/chip_trial.rpt

@@ -24,12 +24,42 @@ proc lef_rects {rects dbu indent} {
   }
 }
 
+# 1-D intervals {lo hi} less the cut intervals
+proc interval_minus {intervals cuts} {
+  set pieces {}
+  foreach interval $intervals {
+    set parts [list $interval]
+    foreach cut $cuts {
+      lassign $cut cut_lo cut_hi
+      set next {}
+      foreach part $parts {
+        lassign $part lo hi
+        if {$cut_hi <= $lo || $hi <= $cut_lo} {
+          lappend next $part
+          continue
+        }
+        if {$lo < $cut_lo} { lappend next [list $lo $cut_lo] }
+        if {$cut_hi < $hi} { lappend next [list $cut_hi $hi] }
+      }
+      set parts $next
+    }
+    lappend pieces {*}$parts
+  }
+  return $pieces
+}
+
 # The top's abstract
-# The abstract closes M7 over the whole block, so its obstruction there is redrawn
-# as stripes that leave every blocked track open for the chip's routes, with the
-# spacing of a neighbouring track on each side. The supply pins are the M9 strap
-# pieces under each bump, the rest of the straps an obstruction. Implant and well
-# layers are left out, since only routing and cut layers bind a router.
+# The abstract as written leaves channels open on M1 to M6 wherever the top has no
+# metal, and a chip router takes them through the block. M1 to M6 are therefore
+# closed over the whole block but for a slot at each pin, one pitch wider than the
+# pin on each side and as deep as the edge band. M7 is drawn as stripes that leave
+# every blocked track open for the chip's routes, with the spacing of a neighbouring
+# track on each side. Every closed layer takes the rules of a minimum-width wire,
+# which is what the top draws near its edges; as wide metal the stripes would shut
+# the open tracks and the slots their pins. The
+# supply pins are the M9 strap pieces under each bump, the rest of the straps an
+# obstruction. Implant and well layers are left out, since only routing and cut
+# layers bind a router.
 if {$view eq "lef"} {
   source $::env(FLOW_SCRIPTS)/rules.tcl
   read_db $::env(HANDOFF_DB)
@@ -49,18 +79,7 @@ if {$view eq "lef"} {
     lappend corridors [list [expr {max([$die xMin], $centre - $pitch + $half_width)}] \
       [expr {min([$die xMax], $centre + $pitch - $half_width)}]]
   }
-  set m7_obstruction {}
-  set left [$die xMin]
-  foreach corridor $corridors {
-    lassign $corridor open_left open_right
-    if {$open_left > $left} {
-      lappend m7_obstruction [list $left [$die yMin] $open_left [$die yMax]]
-    }
-    set left $open_right
-  }
-  if {$left < [$die xMax]} {
-    lappend m7_obstruction [list $left [$die yMin] [$die xMax] [$die yMax]]
-  }
+  set m7_stripes [interval_minus [list [list [$die xMin] [$die xMax]]] $corridors]
 
   # Nothing of the top may reach into a corridor
   proc in_corridor {x1 x2 corridors} {
@@ -91,6 +110,96 @@ if {$view eq "lef"} {
         incr m7_shapes
         if {[in_corridor [$box xMin] [$box xMax] $corridors]} {
           error "pin [$bterm getName] at [ord::dbu_to_microns [$box xMin]] um lies in an open M7 track"
+        }
+      }
+    }
+  }
+
+  # Pin slots by layer and edge, as intervals along the edge
+  set band [ord::microns_to_dbu 0.3]
+  set width [$die xMax]
+  set height [$die yMax]
+  set slots {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set pitch [expr {round([$layer getPitch])}]
+        if {$pitch <= 0} {
+          set pitch [expr {2 * [$layer getWidth]}]
+        }
+        set distances [list south [$box yMin] north [expr {$height - [$box yMax]}] \
+          west [$box xMin] east [expr {$width - [$box xMax]}]]
+        set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+        if {$edge in {south north}} {
+          set depth [expr {[$box yMax] - [$box yMin]}]
+          set slot [list [expr {[$box xMin] - $pitch}] [expr {[$box xMax] + $pitch}]]
+        } else {
+          set depth [expr {[$box xMax] - [$box xMin]}]
+          set slot [list [expr {[$box yMin] - $pitch}] [expr {[$box yMax] + $pitch}]]
+        }
+        if {[dict get $distances $edge] > 0 || $depth + $pitch > $band} {
+          error "pin [$bterm getName] on [$layer getName] does not lie within the edge band"
+        }
+        dict lappend slots "[$layer getName] $edge" $slot
+      }
+    }
+  }
+
+  # Closed layers
+  # A band along each edge with pins on the layer is drawn less the pin slots, the
+  # rest of the layer closed in one piece, or in the M7 stripes.
+  set closed {}
+  foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    set across [expr {$name eq "M7" ? $m7_stripes : [list [list 0 $width]]}]
+    set cuts {}
+    foreach edge {south north west east} {
+      dict set cuts $edge [expr {[dict exists $slots "$name $edge"] ? [dict get $slots "$name $edge"] : {}}]
+    }
+    if {$name eq "M7" && [llength [concat [dict get $cuts west] [dict get $cuts east]]]} {
+      error "M7 pins on the west or east edge are not drawn in the abstract"
+    }
+    set x0 [expr {[llength [dict get $cuts west]] ? $band : 0}]
+    set x1 [expr {[llength [dict get $cuts east]] ? $width - $band : $width}]
+    set y0 [expr {[llength [dict get $cuts south]] ? $band : 0}]
+    set y1 [expr {[llength [dict get $cuts north]] ? $height - $band : $height}]
+    set rects {}
+    foreach piece [interval_minus $across [list [list 0 $x0] [list $x1 $width]]] {
+      lappend rects [list [lindex $piece 0] $y0 [lindex $piece 1] $y1]
+    }
+    foreach edge {south north} low [list 0 $y1] high [list $y0 $height] {
+      if {![llength [dict get $cuts $edge]]} continue
+      foreach piece [interval_minus $across [dict get $cuts $edge]] {
+        lappend rects [list [lindex $piece 0] $low [lindex $piece 1] $high]
+      }
+    }
+    foreach edge {west east} low [list 0 $x1] high [list $x0 $width] {
+      if {![llength [dict get $cuts $edge]]} continue
+      foreach piece [interval_minus [list [list $y0 $y1]] [dict get $cuts $edge]] {
+        lappend rects [list $low [lindex $piece 0] $high [lindex $piece 1]]
+      }
+    }
+    dict set closed $name $rects
+  }
+
+  # Minimum-width rules hold at the edge
+  # The closed layers take the rules of a minimum-width wire, so no wider shape of the
+  # top may lie within the band and a wide spacing of an edge.
+  set reach [expr {$band + [ord::microns_to_dbu 0.1]}]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      error "net [$net getName] has a non-default rule, which the abstract's minimum-width rules do not cover"
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [$box getTechLayer]
+        if {[$layer getName] ni {M1 M2 M3 M4 M5 M6 M7}} continue
+        if {min([$box getDX], [$box getDY]) <= [$layer getWidth]} continue
+        set distance [expr {min([$box xMin], [$box yMin], $width - [$box xMax], $height - [$box yMax])}]
+        if {$distance < $reach} {
+          error "[$net getName] [$layer getName] shape wider than a wire lies [ord::dbu_to_microns $distance] um from the edge"
         }
       }
     }
@@ -185,10 +294,15 @@ if {$view eq "lef"} {
     if {$section eq "obs"} {
       if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
         set layer [$tech findLayer $name]
-        set keep_layer [expr {$layer ne "NULL" && [$layer getType] in {ROUTING CUT} && $name ni {M7 M9}}]
+        set keep_layer [expr {$layer ne "NULL" && [$layer getType] in {ROUTING CUT} && \
+          $name ni {M1 M2 M3 M4 M5 M6 M7 M9}}]
       }
       if {[regexp {^\s*END\s*$} $line]} {
-        lappend kept "    LAYER M7 ;" {*}[lef_rects $m7_obstruction $dbu "     "]
+        foreach name {M1 M2 M3 M4 M5 M6 M7} {
+          set layer [$tech findLayer $name]
+          lappend kept "    LAYER $name DESIGNRULEWIDTH [expr {double([$layer getWidth]) / $dbu}] ;" \
+            {*}[lef_rects [dict get $closed $name] $dbu "     "]
+        }
         lappend kept "    LAYER M9 ;" {*}[lef_rects $m9_obstruction $dbu "     "]
         set section ""
         lappend kept $line
@@ -206,6 +320,7 @@ if {$view eq "lef"} {
   close $channel
   file delete $raw
   puts "handoff: M7 open tracks [llength $corridors], M7 shapes of the top clear of them $m7_shapes"
+  puts "handoff: pin slots [join [lmap key [lsort [dict keys $slots]] {format "%s %d" $key [llength [dict get $slots $key]]}] {, }]"
   puts "handoff: supply pins VDD [llength [dict get $supply_ports VDD]], VSS [llength [dict get $supply_ports VSS]] M9 pieces under the bumps"
 }
 

@@ -1,0 +1,155 @@
+Chip route trial on the top's abstract
+======================================
+
+A chip that places ``wls_top`` as a hard block sees the top only through its hand-off
+abstract. The integration notes (Reserved routing tracks) promise two things to such a
+chip. Its routes can cross the top from south to north on the reserved M7 tracks, one in
+three, and its router can reach the top's pins on the west, east and south edges. We built
+a small chip around the abstract and routed it to see whether both hold.
+
+The chip is 645.504 x 393.972 um with ``wls_top`` fixed at (60.096, 60.096) um, a whole
+number of 0.192 um steps, so that the top's pins and reserved M7 tracks fall on the chip's
+own tracks. It has 40 nets and no cells:
+
+============================ ===== ====================================================
+Nets                         Count Ports
+============================ ===== ====================================================
+over the top, south to north 16    M7 at the south and north die edges, on reserved
+                                   tracks, one or two pitches off them, or 10 um apart
+to west pins (M4)            6     M4 at the west die edge, 0 to 20 um off the pin
+to east pins (M4)            6     M4 at the east die edge
+to south pins (M5)           6     M5 at the south die edge
+to south pins (M7)           6     M7 at the south die edge
+============================ ===== ====================================================
+
+Four crossing nets have their ports beside four adjacent reserved tracks near x = 300 um,
+and three pass between the top's M7 pins in the centre channel. Routing is allowed on M2 to
+M7 only, because M8 and M9 carry the top's supply, as they would on the chip. The script
+``tests/chip_trial/chip_trial.tcl`` (with ``chip_trial.v``) builds the chip, runs global
+and detailed routing and writes ``chip_trial.rpt``. It fails when the global route
+overflows, when the router leaves any marker, when a crossing net lacks a continuous M7
+wire across the top or runs on one of the top's own M7 tracks, when a net has wire below M7
+more than 0.2 um inside the top, or when a pin of the top is not reached. ``make chip-trial`` runs it on the hand-off abstract with four threads;
+``CHIP_TRIAL_LEF`` names another abstract and ``CHIP_TRIAL_OUT`` the output folder
+(default ``build/chip_trial``). The runs below took three threads on cores 12 to 14 and
+under two minutes each.
+
+=============================== ==========================================================
+Run                             Abstract
+=============================== ==========================================================
+``open``                        ``build/handoff/lef/wls_top.lef`` as first written
+``raw_run``                     the raw abstract of the routed top, written again by
+                                ``write_abstract_lef -bloat_factor 10``
+``lower_closed``                copy A (below)
+``lower_closed_m7_rule_width``  copy B (below)
+``fixed``                       ``build/handoff/lef/wls_top.lef`` from the corrected view
+                                stage
+=============================== ==========================================================
+
+The first abstract is ``build/handoff/lef/wls_top.lef`` as listed in the hand-off manifest
+(MD5 ``25b9db18``, views built at commit ``40cbd8b`` with the view stage of commit
+``0c7e5e0``). The corrected one comes from the view stage of the commit that adds this
+record, on the same routed top.
+
+Result
+------
+
+The trial failed on the first hand-off abstract (run ``open``). Every pin was reached, but no net
+crossed the top on M7. The router took the crossing nets through the top on M2 to M6
+instead::
+
+   global route: 44 gcell edges over capacity, overflow 68
+   router markers: 142
+   cross_0   19.984                               M6 15.608, M5 273.760, M4 0.500
+   cross_4   140.048                              M5 273.380
+   cross_8   263.504                              M6 13.112, M5 176.100, M4 5.792, M3 98.728, M2 4.476
+
+Of the 142 markers, 110 are shorts on M2 to M6 and the rest spacing and end-of-line rules
+on M3 to M6 and the vias between them. All of them lie between a crossing net and the top's
+obstructions or between two crossing nets. The 24 nets to the top's pins have none.
+
+Two faults of the abstract cause this. We showed each with a copy of the abstract, edited
+for the trial only and not kept. Copy A closes M1, M2, M3 and
+M6 over the whole top, and M4 and M5 up to 0.2 um from its edges, so that the pins stay
+open. Copy B is copy A with ``DESIGNRULEWIDTH 0.032`` on the M7 obstruction.
+
+The reserved M7 tracks could not be used. The M7 obstruction is drawn as stripes 0.096 um
+wide, each over two of the top's own tracks, and the kit's technology LEF sets
+``USEMINSPACING OBS OFF``. The router therefore gives every stripe the spacing of a wide
+wire, 0.072 um by the M7 spacing table, while a wire on a reserved track lies only 0.032 um
+from the stripe on each side. With the lower layers closed (copy A), the global route
+had no M7 capacity over the top, seven crossing nets were forced onto the top's own tracks
+with shorts, and the others did not cross it (``cross_0``, for example, detoured along its
+west edge). The design rule width of copy B cleared everything. That width is true to the
+layout: on the routed top, all 544 M7 supply wires and every M7 via pad are
+0.032 um wide, and no net has a non-default rule, so no M7 metal of the top beside a
+reserved track is wider than a minimum wire.
+
+The obstructions on M1 to M6 were not closed. The abstract is written with a bloat factor
+of 10, which merges the top's shapes but leaves open wherever the top has no metal. On M5,
+for example, nothing is drawn along the whole height of the top at x = 12.108 um, or over
+most of the bands below 15.12 um and above 258.77 um at x = 200 um. The router found these
+channels, and since they are cheaper than M7, it used them even while they ended in
+obstructions. The raw abstract, whose M7 obstruction is closed over the whole top, gave
+the same picture, so the check fails on it as it should. Of the four first runs it passed only on copy B.
+
+================================ =========== ======= ============ ============ =======
+Run                              Overflow    Markers Crossings on Nets with    Pins
+                                                     reserved     wire below   reached
+                                                     tracks       M7 inside
+================================ =========== ======= ============ ============ =======
+``open`` (hand-off abstract)     68          142     0 of 16      16 of 16     24 of 24
+``raw_run`` (M7 closed)          68          134     0 of 16      16 of 16     24 of 24
+``lower_closed`` (copy A)        3,840       36      0 of 16      0 of 16      24 of 24
+``lower_closed_m7_rule_width``   0           0       16 of 16     0 of 16      24 of 24
+(copy B)
+================================ =========== ======= ============ ============ =======
+
+With copy B every crossing net ran on one reserved track from below the top to above it,
+including the four ported beside adjacent tracks near 300 um (they took 299.920, 300.496,
+300.688 and 300.880 um), the three
+between the M7 pins (260.176, 261.136 and 263.632 um) and the last reserved track at
+525.136 um. The nets whose ports were off a reserved track moved onto one outside the top.
+The chip needed nothing above M7.
+
+Fix
+---
+
+The view stage now closes M1 to M6 over the whole top, except for a slot at each pin that
+is one pitch wider than the pin on each side and 0.3 um deep, and it draws every closed
+layer and the M7 stripes with the design rule width of a minimum wire. It stops if a shape
+of the top wider than a wire lies within 0.4 um of an edge, or if a net has a non-default
+rule, because the minimum-width rules would then not hold. On the routed top the nearest
+wide shapes, the M5 and M6 straps, start at the core edge 1.08 um inside the die.
+
+================================ =========== ======= ============ ============ =======
+Run                              Overflow    Markers Crossings on Nets with    Pins
+                                                     reserved     wire below   reached
+                                                     tracks       M7 inside
+================================ =========== ======= ============ ============ =======
+``open`` (first abstract)        68          142     0 of 16      16 of 16     24 of 24
+``fixed`` (corrected abstract)   0           0       15 of 16     0 of 16      24 of 24
+================================ =========== ======= ============ ============ =======
+
+The trial still fails on one net, and this stays a listed miss. ``cross_15`` is ported on
+the last reserved track, 0.176 um inside the top's east edge, and the global route sent it
+round the top's east corner on M3 to M6 instead of up that track::
+
+   cross_15  525.136                              none
+   FAIL
+     cross_15 has no M7 wire across the top
+
+The track is open in the abstract (stripes end at 525.088 and start at 525.184 um), and the
+router left no marker. Copy B, which differs from the corrected abstract only in drawing
+the M7 stripes over the south M7 pins instead of leaving slots at them, routed
+``cross_15`` over the top. Why the open slots near x = 264 um change the global route of a
+net at x = 525 um was not found.
+
+Not checked
+-----------
+
+Only 24 of the top's 444 signal pins were routed to, and 16 of the 2,736 reserved tracks
+were used. The M7 design rule width alone, with M1 to M6 as first written, was not tried.
+The supply pins on M9, timing, antennas and the kit's own rule deck were not checked. The
+trial used one router; another may judge the slots and the design rule width
+differently.

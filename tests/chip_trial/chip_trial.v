@@ -1,0 +1,3 @@
+module chip_trial;
+  wls_top u_top ();
+endmodule
