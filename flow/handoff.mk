@@ -51,9 +51,11 @@ $(HANDOFF_OUT)/gds/wls_slice.gds: $(SLICE_FINAL)/wls_slice.gds
 # Abstracts: the slice's is the view the top was built with
 $(HANDOFF_OUT)/lef/wls_slice.lef: $(SLICE_FINAL)/wls_slice.lef
 	mkdir -p $(@D) && cp $< $@ && $(call handoff_origin,slice-views: abstract of the routed slice)
-$(HANDOFF_OUT)/lef/wls_top.lef: $(TOP_FINAL)/wls_top.gds $(call hashed,$(handoff_views) flow/scripts/rules.tcl)
+$(HANDOFF_OUT)/lef/wls_top.lef: $(TOP_FINAL)/wls_top.gds $(SLICE_FINAL)/wls_slice.gds \
+		$(call hashed,$(handoff_views) flow/scripts/rules.tcl)
 	mkdir -p $(@D) $(HANDOFF_OUT)/logs
 	$(handoff_top_env) HANDOFF_VIEW=lef HANDOFF_BUMPS=$(TOP_OUT)/bumps.toml \
+	HANDOFF_SLICE_DEF=$(SLICE_FINAL)/wls_slice.def \
 	$(call RUN_PNR,flow/scripts/handoff_views.tcl,$(HANDOFF_OUT)/logs/wls_top_lef.log)
 	$(call handoff_origin,top-final: abstract of the routed top by flow/scripts/handoff_views.tcl)
 

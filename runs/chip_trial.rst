@@ -149,7 +149,10 @@ Not checked
 -----------
 
 Only 24 of the top's 444 signal pins were routed to, and 16 of the 2,736 reserved tracks
-were used. The M7 design rule width alone, with M1 to M6 as first written, was not tried.
+were used. The view stage of the release also opens the slices' own reserved M6 tracks
+over each slice (4,144 of them, every third M6 track of a slice), after the runs above.
+The trial, run again on that abstract, gave the same result as ``fixed``, but none of its
+nets uses M6 over a slice, so those tracks were not routed. The M7 design rule width alone, with M1 to M6 as first written, was not tried.
 The supply pins on M9, timing, antennas and the kit's own rule deck were not checked. The
 trial used one router; another may judge the slots and the design rule width
 differently.

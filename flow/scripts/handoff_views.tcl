@@ -52,8 +52,9 @@ proc interval_minus {intervals cuts} {
 # The abstract as written leaves channels open on M1 to M6 wherever the top has no
 # metal, and a chip router takes them through the block. M1 to M6 are therefore
 # closed over the whole block but for a slot at each pin, one pitch wider than the
-# pin on each side and as deep as the edge band. M7 is drawn as stripes that leave
-# every blocked track open for the chip's routes, with the spacing of a neighbouring
+# pin on each side and as deep as the edge band. Over each slice M6 is drawn as
+# stripes that leave the slice's blocked tracks open, and M7 as stripes that leave
+# every blocked track of the top open, for the chip's routes, with the spacing of a neighbouring
 # track on each side. Every closed layer takes the rules of a minimum-width wire,
 # which is what the top draws near its edges; as wide metal the stripes would shut
 # the open tracks and the slots their pins. The
@@ -110,6 +111,85 @@ if {$view eq "lef"} {
         incr m7_shapes
         if {[in_corridor [$box xMin] [$box xMax] $corridors]} {
           error "pin [$bterm getName] at [ord::dbu_to_microns [$box xMin]] um lies in an open M7 track"
+        }
+      }
+    }
+  }
+
+  # Open corridors of M6 over the slices
+  # Every third M6 track of a slice, counted from the slice's lower edge, is kept
+  # free for the chip as well. The slice abstract closes M6, so the top has no M6 over
+  # a slice but the via pads on the slice's supply stripes.
+  set m6 [$tech findLayer M6]
+  set m6_pitch [expr {round([$m6 getPitch])}]
+  set m6_half [expr {[$m6 getWidth] / 2}]
+  set channel [open $::env(HANDOFF_SLICE_DEF)]
+  set slice_def [read $channel]
+  close $channel
+  if {![regexp {TRACKS Y (\d+) DO (\d+) STEP (\d+) LAYER M6 ;} $slice_def -> first count step]} {
+    error "no M6 tracks in $::env(HANDOFF_SLICE_DEF)"
+  }
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "wls_slice"} continue
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX}} {
+      error "slice [$inst getName] is placed $orient; only R0 and MX are drawn"
+    }
+    lappend slices [list [$inst getName] $orient [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set m6_corridors 0
+  set m6_slice_rects {}
+  foreach slice $slices {
+    lassign $slice name orient x1 y1 x2 y2
+    set opens {}
+    for {set track 0} {$track < $count} {incr track 3} {
+      set local [expr {$first + $track * $step}]
+      set centre [expr {$orient eq "R0" ? $y1 + $local : $y2 - $local}]
+      lappend opens [list [expr {max($y1, $centre - $m6_pitch + $m6_half)}] \
+        [expr {min($y2, $centre + $m6_pitch - $m6_half)}]]
+      incr m6_corridors
+    }
+    foreach piece [interval_minus [list [list $y1 $y2]] $opens] {
+      lappend m6_slice_rects [list $x1 [lindex $piece 0] $x2 [lindex $piece 1]]
+    }
+  }
+
+  # Whether a box of the top reaches into an open M6 corridor over a slice
+  proc in_m6_corridor {box slices first step pitch half} {
+    lassign $box bx1 by1 bx2 by2
+    foreach slice $slices {
+      lassign $slice name orient x1 y1 x2 y2
+      if {$bx2 <= $x1 || $bx1 >= $x2 || $by2 <= $y1 || $by1 >= $y2} continue
+      if {$orient eq "R0"} {
+        set low [expr {$by1 - $y1}]
+        set high [expr {$by2 - $y1}]
+      } else {
+        set low [expr {$y2 - $by2}]
+        set high [expr {$y2 - $by1}]
+      }
+      set reach [expr {$pitch - $half}]
+      set lowest [expr {int(ceil(double($low - $reach - $first + 1) / (3 * $step)))}]
+      set centre [expr {$first + max($lowest, 0) * 3 * $step}]
+      if {$centre - $reach < $high && $centre + $reach > $low} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set m6_shapes 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set boxes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+        foreach part $boxes {
+          if {[$part getTechLayer] ne $m6} continue
+          incr m6_shapes
+          set corners [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+          if {[in_m6_corridor $corners $slices $first $step $m6_pitch $m6_half]} {
+            error "[$net getName] M6 shape at [lmap value $corners {ord::dbu_to_microns $value}] lies in an open track of a slice"
+          }
         }
       }
     }
@@ -182,6 +262,30 @@ if {$view eq "lef"} {
     }
     dict set closed $name $rects
   }
+
+  # M6 over the slices: stripes between the open tracks
+  if {[llength [dict get $closed M6]] != 1} {
+    error "M6 pins on an edge of the top are not drawn in the abstract"
+  }
+  set edges [list 0 $width]
+  foreach slice $slices {
+    lappend edges [lindex $slice 2] [lindex $slice 4]
+  }
+  set edges [lsort -integer -unique $edges]
+  set m6_rects $m6_slice_rects
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set covered {}
+    foreach slice $slices {
+      lassign $slice name orient x1 y1 x2 y2
+      if {$x1 <= $left && $right <= $x2} {
+        lappend covered [list $y1 $y2]
+      }
+    }
+    foreach piece [interval_minus [list [list 0 $height]] $covered] {
+      lappend m6_rects [list $left [lindex $piece 0] $right [lindex $piece 1]]
+    }
+  }
+  dict set closed M6 $m6_rects
 
   # Minimum-width rules hold at the edge
   # The closed layers take the rules of a minimum-width wire, so no wider shape of the
@@ -320,6 +424,7 @@ if {$view eq "lef"} {
   close $channel
   file delete $raw
   puts "handoff: M7 open tracks [llength $corridors], M7 shapes of the top clear of them $m7_shapes"
+  puts "handoff: M6 open tracks over the slices $m6_corridors, M6 shapes of the top clear of them $m6_shapes"
   puts "handoff: pin slots [join [lmap key [lsort [dict keys $slots]] {format "%s %d" $key [llength [dict get $slots $key]]}] {, }]"
   puts "handoff: supply pins VDD [llength [dict get $supply_ports VDD]], VSS [llength [dict get $supply_ports VSS]] M9 pieces under the bumps"
 }
