@@ -386,8 +386,18 @@ behind a wrapper, with their test enable on ``scan_en``.
 Floorplan
 ---------
 
+.. figure:: images/wls_top.png
+   :width: 100%
+
+   The placed top, with the eight slices around the spine.
+
 Slice
 ~~~~~
+
+.. figure:: images/wls_slice.png
+   :width: 60%
+
+   The routed slice, spine edge at the top.
 
 The slice's four SRAMs (16.72 x 84 um each) stand along the edge away from the spine in
 two facing pairs: SRAM 0 (mirrored, pins to the east), a logic column, SRAM 1 and SRAM 2
