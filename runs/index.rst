@@ -39,6 +39,10 @@ pin band as drawn          top       routed   0 (+24.5) 0        +1.1      --   
 clean rebuild, first top   top       partial  -23.3     -23.3    +6.2      --    --        see record
 slice sign-off, run 7      slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
 top sign-off, run 6        top       signed   0 (+46.3) 0        +9.4      --    0         6,889
+slice sign-off, run 8      slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+top sign-off, run 7        top       signed   0 (+46.3) 0        +9.4      --    0         6,889
+slice release run          slice     release  0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+top release run            top       release  0 (+46.3) 0        +9.4      --    0         6,889
 ========================== ========= ======== ========= ======== ========= ===== ========= ==========================
 
 Records:
@@ -53,3 +57,10 @@ Records:
 * ``top_pin_access.rst``: the slice abstract's pin band and the router's markers.
 * ``third_pass.rst``: the top's third supply grid, the slice clock feed, the clean
   rebuild and both levels' passing whole runs.
+* ``chip_trial.rst``: a chip routed around the top's hand-off abstract, the two faults it
+  found in the first abstract and the corrected one.
+* Release 1.0: the release note in the documents, and the excerpts
+  ``wls_slice_signoff_run8.txt``, ``wls_top_signoff_run7.txt``, ``wls_slice_release.txt``,
+  ``wls_top_release.txt``, ``own_checks_6794a27.txt`` and ``audits_6794a27.txt``, from the
+  clean ``make signoff`` of commit ``6794a27`` and the release runs on commit ``829fe49``;
+  ``handoff_manifest_38cebb9.txt``, the hand-off views of the release.
