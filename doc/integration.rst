@@ -372,9 +372,9 @@ Open items
 * The testbench's runs take 47 s together in top run 7, over the sign-off command's 40 s
   guide, which makes the gate-level and mutant checks slow. The crossing run alone is
   about 536,000 cycles.
-* ``make ci`` misses its 20-minute aim (the README gives the last figure). The two levels'
-  function checks are bound by the simulator's build of the testbench, whose testbench
-  module compiles on one core.
+* ``make ci`` misses its 20-minute aim, at 39.0 minutes on a clean clone of commit
+  ``38cebb9``. The two levels' function checks are bound by the simulator's build of the
+  testbench, whose testbench module compiles on one core.
 * The scoreboard's limit on candidate rows is sensitive to shifts in the engine's timing.
 * Deadlock is not model-checked.
 
