@@ -30,8 +30,10 @@ RUN_EQUIV_SLICE = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv_slice.sh $(1) $(2)
 # $(call RUN_SIM_RTL,FILE_LIST,TOP,LOG) and $(call RUN_SIM_GATES,FILE_LIST,TOP,LOG)
 # The design's assertions are left out: from an unknown start they fire before the
 # reset reaches them, and the testbench checks them.
-SIM_THREADS ?= 4
+# Pinned to cores of their own, so that they run beside the layout and sign-off runs
+SIM_CPUS    ?= 12-14
+SIM_THREADS ?= 3
 SIM_OPTIONS = --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	--no-assert --timescale 1ns/1ps
-RUN_SIM_RTL   = $(SIM) sim $(SIM_OPTIONS) -f $(1) --top $(2) > $(3) 2>&1
-RUN_SIM_GATES = $(SIM) sim $(SIM_OPTIONS) -nospecify -f $(1) --top $(2) > $(3) 2>&1
+RUN_SIM_RTL   = taskset -c $(SIM_CPUS) $(SIM) sim $(SIM_OPTIONS) -f $(1) --top $(2) > $(3) 2>&1
+RUN_SIM_GATES = taskset -c $(SIM_CPUS) $(SIM) sim $(SIM_OPTIONS) -nospecify -f $(1) --top $(2) > $(3) 2>&1
