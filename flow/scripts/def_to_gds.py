@@ -27,4 +27,7 @@ layout.read(layout_def, options)
 top = layout.top_cell()
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
 print(f"gds: top cell {top.name}, {layout.cells()} cells, empty: {' '.join(sorted(empty)) or 'none'}")
-layout.write(layout_gds)
+# No time stamps, so that a rebuild gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(layout_gds, save_options)

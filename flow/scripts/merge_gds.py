@@ -33,4 +33,7 @@ for instance in list(top.each_inst()):
         count += 1
 layout.delete_cell(abstract.cell_index())
 print(f"merge: {count} instances of {block} from {block_gds}, {layout.cells()} cells")
-layout.write(merged_gds)
+# No time stamps, so that a rebuild gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(merged_gds, save_options)
