@@ -36,7 +36,8 @@ model:
 # The function checks of the two levels are the longest steps, both bound by building
 # the bench, so each takes half the cores; the layout chain shares them for its first
 # minutes. The reset and scan checks and the slice's early sign-off follow the slice's
-# placement beside its back end. A step that fails leaves the others running.
+# placement. The top's synthesis and early sign-off read the committed slice views, so
+# they need no slice layout. A step that fails leaves the others running.
 CI_OUT := build/ci
 CI_STEPS := ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice ci-top-synth ci-early-top \
 	xcheck-slice scan-slice
@@ -57,7 +58,6 @@ ci-step-ci-early-slice: ci-step-scan-slice
 ci-step-scan-slice: ci-step-xcheck-slice
 ci-step-xcheck-slice: ci-step-ci-slice-flow
 ci-step-ci-early-top: ci-step-ci-top-synth
-ci-step-ci-top-synth: ci-step-ci-slice-flow
 
 ci-step-%:
 	@start=$$(date +%s); echo "=== $* started"; \
@@ -80,5 +80,5 @@ ci-early-slice: ci-slice
 
 ci-top-synth: top-synth
 
-ci-early-top: $(TOP_NETLIST) slice-views
+ci-early-top: $(TOP_NETLIST)
 	signoff run signoff/wls_top.toml --early $(TOP_NETLIST)

@@ -9,10 +9,11 @@ TOP_STAGE_INPUTS   := flow/scripts/rules.tcl flow/scripts/flow_util.tcl flow/scr
 	$(TOP_FUNC_SDC)
 TOP_PLACE_DENSITY  ?= 0.40
 
-# The slices are black boxes with the routed slice's LEF and slow Liberty
-SLICE_ABSTRACT     ?= build/wls_slice/final
+# The slices are black boxes with the committed release views of the routed slice,
+# which the slice's whole run compares with the ones that its layout gives
+SLICE_ABSTRACT     ?= views
 SLICE_ABSTRACT_LEF := $(SLICE_ABSTRACT)/wls_slice.lef
-SLICE_ABSTRACT_LIB := $(SLICE_ABSTRACT)/wls_slice_slow.lib
+SLICE_ABSTRACT_LIB := $(SLICE_ABSTRACT)/wls_slice_ss.lib
 
 # Layout sessions of the top run on cores of their own
 TOP_PNR_CPUS    ?= 8-11
@@ -31,7 +32,7 @@ top_env = FLOW_SCRIPTS=flow/scripts TOP_OUT=$(TOP_OUT) TOP_REPORTS=$(TOP_OUT)/re
 
 # Synthesis
 top-synth: $(TOP_NETLIST)
-$(TOP_NETLIST): $(call hashed,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl) $(SLICE_ABSTRACT_LIB) $(SLICE_ABSTRACT_LEF)
+$(TOP_NETLIST): $(call hashed,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(SLICE_ABSTRACT_LIB) $(SLICE_ABSTRACT_LEF))
 	mkdir -p $(@D)
 	SYNTH_TOP=wls_top SYNTH_SOURCES="$(TOP_RTL)" SYNTH_BLACKBOXES=wls_slice \
 	SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
@@ -85,8 +86,8 @@ $(TOP_OUT)/wls_top_placed.png: $(TOP_OUT)/3_place.odb $(call hashed,flow/scripts
 
 # Back end: clock trees, routing, final database and GDS, audit, sign-off
 TOP_FINAL := $(TOP_OUT)/final
-SLICE_ABSTRACT_FAST_LIB := $(SLICE_ABSTRACT)/wls_slice_fast.lib
-SLICE_ABSTRACT_GDS := $(SLICE_ABSTRACT)/wls_slice.gds
+SLICE_ABSTRACT_FAST_LIB := $(SLICE_ABSTRACT)/wls_slice_ff.lib
+SLICE_ABSTRACT_GDS := $(SLICE_FINAL)/wls_slice.gds
 
 # Settings by stage (ps)
 TOP_CTS_MAX_SKEW       ?= 25
@@ -106,7 +107,7 @@ top-audit top-audit-broken: PNR_THREADS = $(TOP_PNR_THREADS)
 # Clock trees and scan enable tree on the stitched placement, then setup and hold
 # repair at both corners
 top-cts: $(TOP_OUT)/5_cts.odb
-$(TOP_OUT)/5_cts.odb: $(TOP_OUT)/3_scan.odb $(SLICE_ABSTRACT_FAST_LIB) $(call hashed,$(TOP_BACK_INPUTS) \
+$(TOP_OUT)/5_cts.odb: $(TOP_OUT)/3_scan.odb $(call hashed,$(TOP_BACK_INPUTS) $(SLICE_ABSTRACT_FAST_LIB) \
 		flow/scripts/top_cts.tcl flow/scripts/top_clocks.tcl flow/scripts/slice_clock.tcl \
 		$(wildcard tools/hooks/top_cts_*.tcl) \
 		tools/hooks/top_repair_settings.tcl)

@@ -11,6 +11,15 @@ gds = "build/wls_slice/final/wls_slice.gds"
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# Release views of the slice, as make handoff writes them; the top is built with these
+[[rebuilt]]
+committed = "views/wls_slice.lef"
+built = "build/handoff/lef/wls_slice.lef"
+
+[[rebuilt]]
+committed = "views/wls_slice_*.lib"
+built = "build/handoff/lib/wls_slice_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/wls_slice_func.sdc"]

@@ -12,11 +12,21 @@ gds = "build/wls_top/final/wls_top.gds"
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# The slice's committed release views, which its own whole run compares with its layout's
 [[macro]]
 name = "wls_slice"
-lef = "build/wls_slice/final/wls_slice.lef"
+lef = "views/wls_slice.lef"
 gds = "build/wls_slice/final/wls_slice.gds"
-lib = { slow = "build/wls_slice/final/wls_slice_slow.lib", fast = "build/wls_slice/final/wls_slice_fast.lib", typical = "build/wls_slice/final/wls_slice_typical.lib" }
+lib = { slow = "views/wls_slice_ss.lib", fast = "views/wls_slice_ff.lib", typical = "views/wls_slice_tt.lib" }
+
+# Release views of the top, as make handoff writes them
+[[rebuilt]]
+committed = "views/wls_top.lef"
+built = "build/handoff/lef/wls_top.lef"
+
+[[rebuilt]]
+committed = "views/wls_top_*.lib"
+built = "build/handoff/lib/wls_top_*.lib"
 
 [[mode]]
 name = "func"

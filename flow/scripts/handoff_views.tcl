@@ -6,14 +6,15 @@ set level $::env(HANDOFF_LEVEL)
 set out $::env(HANDOFF_OUT)
 set view $::env(HANDOFF_VIEW)
 
-# Library of each corner, the slice's own view at the top
+# Library of each corner, the slice's release view at the top
 proc read_corner_libs {corner} {
   set libs [dict get {slow KIT_SLOW_LIBS fast KIT_FAST_LIBS typical KIT_TYP_LIBS} $corner]
   foreach lib $::env($libs) {
     read_liberty -corner $corner $lib
   }
   if {$::env(HANDOFF_LEVEL) eq "wls_top"} {
-    read_liberty -corner $corner $::env(HANDOFF_SLICE_VIEWS)/wls_slice_$corner.lib
+    set name [dict get {slow ss fast ff typical tt} $corner]
+    read_liberty -corner $corner $::env(HANDOFF_SLICE_VIEWS)/wls_slice_$name.lib
   }
 }
 
