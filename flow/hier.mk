@@ -63,18 +63,52 @@ top-ir:
 
 # Whole sign-off, outside CI: every level from its sources to GDS and through the
 # sign-off command, then the project's own checks, the audits on their broken copies
-# and the hand-off views. Every step runs, and the steps that failed are listed at
-# the end.
-SIGNOFF_STEPS := slice-signoff top-signoff hier-timing level-checks top-ir xcheck-slice xcheck-top \
-	scan-slice scan-top slice-audit-broken top-audit-broken handoff
+# and the hand-off views. The slice's whole run goes beside the top's layout, and the
+# own checks beside the whole runs, each on cores of its own; the top's whole run
+# follows the slice's, whose verdict it reads. Every step runs, each into its own log,
+# and the steps that failed are listed at the end.
+SIGNOFF_OUT   := build/steps
+SIGNOFF_CPUS  ?= 0-7
+SIGNOFF_THREADS ?= 8
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_STEPS := slice-layout slice-signoff top-layout top-signoff xcheck-slice scan-slice \
+	slice-audit-broken xcheck-top scan-top top-audit-broken level-checks top-ir handoff hier-timing
+slice-audit-broken: PNR_CPUS = $(HIER_PNR_CPUS)
+slice-audit-broken: PNR_THREADS = $(HIER_PNR_THREADS)
+
+.PHONY: slice-layout top-layout
+slice-layout: slice-audit slice-views
+top-layout: top-audit
+
 signoff:
+	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory --keep-going $$step || failed="$$failed $$step"; \
+	  echo "=== $$step ($$(cat $(SIGNOFF_OUT)/$$step.time) s)"; \
+	  tail -3 $(SIGNOFF_OUT)/$$step.log; \
+	  grep -q pass $(SIGNOFF_OUT)/$$step.verdict || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every level and check passed"
+
+# Order of the steps
+signoff-step-slice-signoff signoff-step-top-layout signoff-step-xcheck-slice \
+	signoff-step-slice-audit-broken: signoff-step-slice-layout
+signoff-step-top-signoff: signoff-step-slice-signoff signoff-step-top-layout
+signoff-step-scan-slice: signoff-step-xcheck-slice
+signoff-step-xcheck-top: signoff-step-xcheck-slice signoff-step-top-layout
+signoff-step-scan-top: signoff-step-scan-slice signoff-step-top-layout
+signoff-step-top-audit-broken signoff-step-level-checks signoff-step-handoff: signoff-step-top-layout
+signoff-step-top-ir: signoff-step-slice-signoff signoff-step-top-layout
+signoff-step-hier-timing: signoff-step-top-signoff
+
+signoff-step-%:
+	@start=$$(date +%s); echo "=== $* started $$(date -u +%H:%M:%S)"; \
+	if $(MAKE) --no-print-directory $* > $(SIGNOFF_OUT)/$*.log 2>&1; then \
+	  echo pass > $(SIGNOFF_OUT)/$*.verdict; else echo fail > $(SIGNOFF_OUT)/$*.verdict; fi; \
+	echo $$(( $$(date +%s) - start )) > $(SIGNOFF_OUT)/$*.time; \
+	echo "=== $* $$(cat $(SIGNOFF_OUT)/$*.verdict) after $$(cat $(SIGNOFF_OUT)/$*.time) s"
 
 # Cells of the top by unit, synthesized (a run with the modules kept) and placed (the
 # final DEF, by instance name and, for cells without one, by what they connect). The

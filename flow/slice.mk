@@ -187,4 +187,4 @@ doc/images/wls_slice.png: $(SLICE_FINAL)/wls_slice.gds $(call hashed,flow/script
 
 # Whole sign-off of the routed slice, after its audit; its figures go into runs/signoff.csv
 slice-signoff: slice-audit slice-views
-	signoff run signoff/wls_slice.toml --record
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/wls_slice.toml --record -j $(SIGNOFF_THREADS)

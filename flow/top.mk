@@ -166,4 +166,4 @@ doc/images/wls_top_routed.png: $(TOP_FINAL)/wls_top.gds $(call hashed,flow/scrip
 
 # Whole sign-off of the routed top, after its audit; its figures go into runs/signoff.csv
 top-signoff: top-audit
-	signoff run signoff/wls_top.toml --record
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/wls_top.toml --record -j $(SIGNOFF_THREADS)
