@@ -4,8 +4,8 @@ Chip route trial on the top's abstract
 A chip that places ``wls_top`` as a hard block sees the top only through its hand-off
 abstract. The integration notes (Reserved routing tracks) promise two things to such a
 chip. Its routes can cross the top from south to north on the reserved M7 tracks, one in
-three, and its router can reach the top's pins on the west, east and south edges. We built
-a small chip around the abstract and routed it to see whether both hold.
+three, and its router can reach the top's pins on the west, east and south edges. The
+trial builds a small chip around the abstract and routes it to see whether both hold.
 
 The chip is 645.504 x 393.972 um with ``wls_top`` fixed at (60.096, 60.096) um, a whole
 number of 0.192 um steps, so that the top's pins and reserved M7 tracks fall on the chip's
@@ -68,7 +68,7 @@ Of the 142 markers, 110 are shorts on M2 to M6 and the rest spacing and end-of-l
 on M3 to M6 and the vias between them. All of them lie between a crossing net and the top's
 obstructions or between two crossing nets. The 24 nets to the top's pins have none.
 
-Two faults of the abstract cause this. We showed each with a copy of the abstract, edited
+Two faults of the abstract cause this. Each was shown with a copy of the abstract, edited
 for the trial only and not kept. Copy A closes M1, M2, M3 and
 M6 over the whole top, and M4 and M5 up to 0.2 um from its edges, so that the pins stay
 open. Copy B is copy A with ``DESIGNRULEWIDTH 0.032`` on the M7 obstruction.
@@ -139,11 +139,60 @@ round the top's east corner on M3 to M6 instead of up that track::
    FAIL
      cross_15 has no M7 wire across the top
 
-The track is open in the abstract (stripes end at 525.088 and start at 525.184 um), and the
-router left no marker. Copy B, which differs from the corrected abstract only in drawing
-the M7 stripes over the south M7 pins instead of leaving slots at them, routed
-``cross_15`` over the top. Why the open slots near x = 264 um change the global route of a
-net at x = 525 um was not found.
+The last reserved track
+-----------------------
+
+Further trials separate the abstract from the chip's router. The track is open in the
+abstract (the stripes end at 525.088 and start at 525.184 um) and lies on the chip's M7
+grid. With ``global_route -infinite_cap``, the detailed router took ``cross_15`` straight
+up it with no marker, so nothing in the abstract blocks it. The global router works on
+gcells of 0.570 um. The track falls in column 1026, and in the trial's geometry the top's
+east edge (585.408 um in the chip's frame) reaches 0.018 um into column 1027. The congestion
+report gives column 1026 a capacity of 3 over the whole height of the top, not 0.
+
+The detour follows the position of the top's edge in the gcell grid, not the net, its
+track, its neighbours or the length of the detour. The same result came with the net
+ported one reserved track further in (524.944 um, same column), with ``cross_15`` routed
+alone, and with the die widened east of the top by 9.984 and by 120.192 um. A net on the
+track before (524.176 um, column 1025) crossed. Moving the whole top by steps of 0.192 um
+(``CHIP_TRIAL_MARGIN``, all other nets moving with it) decides it:
+
+============ ======================= ======== ======= ===========
+Margin (um)  East edge past a gcell  Overflow Markers ``cross_15``
+             boundary (um)
+============ ======================= ======== ======= ===========
+59.520       0.012                   0        0       round the corner
+59.712       0.204                   0        0       525.136
+59.904       0.396                   0        0       525.136
+60.096       0.018                   0        0       round the corner
+60.288       0.210                   0        0       525.136
+60.480       0.402                   0        0       525.136
+60.672       0.024                   0        0       round the corner
+============ ======================= ======== ======= ===========
+
+Where the top's edge lies within a few tens of nanometres past a gcell boundary, the
+global router leaves the last column before the edge for a route round the corner, although
+that column has capacity. The router does not report the cost behind that choice, and
+its cause inside the router was not found. The abstract is not changed. A chip that uses
+the last reserved track should place the top so that its east edge does not fall just
+past a gcell boundary of its global router, or check that net's route.
+
+Copy B passed differently from what the first record says. Its global route also went
+round the corner (on M5, which copy B leaves open 0.2 um from the edge), and the
+detailed router straightened the net onto M7. Copy B's M7 in place of the corrected one
+changes nothing, so the slots near x = 264 um play no part. Copy B also differs from the
+corrected abstract on M1 to M6 (no pin slots, M4 and M5 open 0.2 um from the edges, M6
+closed whole), not only on M7.
+
+These trials showed a fault of the trial's own check. It counted an M7 wire whose centre
+lay 0.016 um outside the top's east edge as a crossing, because the wire's width overlapped
+the edge. A copy of the abstract with its last stripe narrowed to 0.096 um, for the trial
+only, gave such a route, and the check passed it. The check now takes only M7 wires whose
+centre lies inside the top, and it fails on that route (``cross_15 has no M7 wire across
+the top``). The other runs gave the same result before and after the change. The trials
+above ran with three threads on cores 12 to 14, each in a few seconds, on the hand-off
+abstract of the routed top of commit ``7d5f5a5`` (top DEF MD5 ``8156c15d``), whose layout
+the release 1.0.1 build reproduced.
 
 Not checked
 -----------

@@ -13,6 +13,28 @@ if {[info exists ::env(CHIP_TRIAL_OUT)]} {
 }
 file mkdir $out
 
+# Trial variants
+# CHIP_TRIAL_MARGIN moves the top and sizes the die around it, CHIP_TRIAL_EAST_MARGIN
+# widens the die east of the top only, in microns, CHIP_TRIAL_NETS
+# keeps the nets whose names match one of its patterns, CHIP_TRIAL_CROSSINGS replaces the
+# list of crossing nets below, and CHIP_TRIAL_GUIDES=1 writes the global routes.
+set east_margin 0
+if {[info exists ::env(CHIP_TRIAL_EAST_MARGIN)]} {
+  set east_margin $::env(CHIP_TRIAL_EAST_MARGIN)
+}
+set net_patterns *
+if {[info exists ::env(CHIP_TRIAL_NETS)]} {
+  set net_patterns $::env(CHIP_TRIAL_NETS)
+}
+proc kept {name} {
+  foreach pattern $::net_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Libraries and netlist
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -27,9 +49,12 @@ link_design chip_trial
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster wls_top]
 set margin 60.096
+if {[info exists ::env(CHIP_TRIAL_MARGIN)]} {
+  set margin $::env(CHIP_TRIAL_MARGIN)
+}
 set top_width [ord::dbu_to_microns [$master getWidth]]
 set top_height [ord::dbu_to_microns [$master getHeight]]
-set die [list 0 0 [expr {$top_width + 2 * $margin}] [expr {$top_height + 2 * $margin}]]
+set die [list 0 0 [expr {$top_width + 2 * $margin + $east_margin}] [expr {$top_height + 2 * $margin}]]
 initialize_floorplan -die_area $die -core_area $die -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 place_inst -name u_top -origin [list $margin $margin] -status FIRM
@@ -78,7 +103,10 @@ set pin_nets {
   south scan_out[1]          0
   south scan_out[11]       -20
 }
+set routed_pins {}
 foreach {edge pin offset} $pin_nets {
+  if {![kept [string map {[ _ ] {}} $pin]]} continue
+  lappend routed_pins $edge $pin $offset
   set mterm [$master findMTerm $pin]
   set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
   set layer [$shape getTechLayer]
@@ -133,9 +161,16 @@ set crossings {
   2500  1   0
   2735  0   0
 }
+if {[info exists ::env(CHIP_TRIAL_CROSSINGS)]} {
+  set crossings $::env(CHIP_TRIAL_CROSSINGS)
+}
 set port_size {0.032 0.07}
 set index 0
 foreach {track shift east} $crossings {
+  if {![kept cross_$index]} {
+    incr index
+    continue
+  }
   set x [expr {$margin + $reserved_offset + $track * $reserved_pitch + $shift * $m7_pitch}]
   set net [odb::dbNet_create $block cross_$index]
   chip_port $net cross_${index}_south INPUT M7 $x 0.035 $port_size
@@ -150,6 +185,10 @@ foreach {track shift east} $crossings {
 set_routing_layers -signal M2-M7
 global_route -critical_nets_percentage 0 -allow_congestion \
   -congestion_report_file $out/congestion.rpt
+if {[info exists ::env(CHIP_TRIAL_GUIDES)] && $::env(CHIP_TRIAL_GUIDES)} {
+  write_guides $out/route.guide
+  write_global_route_segments $out/route_segments.txt
+}
 detailed_route -output_drc $out/drc.rpt
 write_db $out/chip_trial.odb
 
@@ -261,7 +300,8 @@ foreach net [$block getNets] {
   foreach shape [net_shapes $net] {
     set box [lassign $shape layer]
     lassign $box x1 y1 x2 y2
-    if {$layer eq "M7" && [overlaps $box $top_box]} {
+    set centre_x [expr {($x1 + $x2) / 2}]
+    if {$layer eq "M7" && [overlaps $box $top_box] && $centre_x > $top_x1 && $centre_x < $top_x2} {
       dict lappend spans [expr {($x1 + $x2) / 2 - $origin}] [list $y1 $y2]
     } elseif {$layer ne "M7" && [overlaps $box $inner_box]} {
       lassign $inner_box inner_x1 inner_y1 inner_x2 inner_y2
@@ -270,7 +310,7 @@ foreach net [$block getNets] {
     }
   }
 
-  # A crossing is one M7 track covered from below the top to above it
+  # A crossing is one M7 track inside the top, covered from below it to above it
   set tracks {}
   set crossed 0
   dict for {centre intervals} $spans {
@@ -308,7 +348,7 @@ foreach net [$block getNets] {
 puts $report ""
 puts $report "pins of the top"
 puts $report [format "%-20s %-6s %-6s %s" pin layer edge reached]
-foreach {edge pin offset} $pin_nets {
+foreach {edge pin offset} $routed_pins {
   set iterm [$instance findITerm $pin]
   set reached 0
   foreach mpin [[$iterm getMTerm] getMPins] {
