@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and worked from
-the statement of work and the plan alone. Each finding below has its failing case, the
-reviewers' severity (H high, M medium, L low), the change made and the test or run that
-covers it. The five cases of the second review (S1 to S5) follow the first. Bench runs are
+Two reviews of the plan were made before design work. The first (rows R1 to R33) was an
+independent review of the plan against the statement of work, from those two documents
+alone. The second (rows S1 to S5) followed it. Each finding below has its failing case, its
+severity (H high, M medium, L low), the change made and the test or run that covers it. Bench runs are
 named by their plusarg. The model runs are those of ``make model``, and a variant number
 refers to a deliberately broken model of ``make -C model broken``.
 
@@ -181,7 +181,7 @@ refers to a deliberately broken model of ``make -C model broken``.
    * - R31
      - The slice utilization definition differs from sign-off's figure.
      - L
-     - The definition stays in the plan and our own script measures it.
+     - The definition stays in the plan, and the project's floorplan check script measures it.
      - Floorplan check script.
    * - R32
      - A synthesized count of 25,000 places well above it.

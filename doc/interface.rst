@@ -10,8 +10,8 @@ at the ports, the rule is repeated here in one line.
 Conventions
 -----------
 
-Every valid/ready port transfers on a rising clock edge at which both are high. Our
-outputs keep valid high and data stable from the cycle valid rises until the transfer.
+Every valid/ready port transfers on a rising clock edge at which both are high. The
+block's outputs keep valid high and data stable from the cycle valid rises until the transfer.
 Inputs are expected to follow the same rule. All sequence numbers are 20 bits and wrap;
 "lower" and "newer" are meant in wrap order relative to the watermark.
 

@@ -367,8 +367,8 @@ Minimum reset lengths
 
 A core reset must reach every core flip-flop through the synchronous distribution (two
 register stages to the slices, then the synchronous reset edge) and must be seen by the
-AHB side, whose synchronizer needs two ``ahb_clk`` edges plus one to act. We therefore ask
-for at least 16 ``core_clk`` cycles and at least 4 ``ahb_clk`` cycles. A fabric reset must
+AHB side, whose synchronizer needs two ``ahb_clk`` edges plus one to act. A core reset
+must therefore last at least 16 ``core_clk`` cycles and at least 4 ``ahb_clk`` cycles. A fabric reset must
 reset the AHB side (two edges of its synchronizer and one more) and be seen by the core
 side's synchronizer (three ``core_clk`` edges), so it must last at least 4 ``ahb_clk``
 cycles and 4 ``core_clk`` cycles.
@@ -766,6 +766,13 @@ age 2, which is written back before any use. The reset synchronizer and the spin
 registers hold the slice in reset for at least two cycles (sixteen at the minimum length).
 A mutant that drops the reset of a head stage's register cannot reach an output once a
 reset has acted, since the slice holds its own reset one cycle longer.
+
+An SRAM's chip enable held at 1 (``ce`` of ``wls_sram``) cannot reach a port either. The
+SRAM then also reads in every cycle in which it is not written, at the head's bucket or at
+the row being written to another SRAM of the slice. Its output is used only in the capture
+cycle that follows an issued read, and that read has just refreshed it. Reads are issued on
+even cycles and rows are written three cycles later, on odd ones, so no extra read falls
+between an issued read and its capture. The extra reads cost power only.
 
 The protocol models (``make model``) check the message rules and the slice pipeline at
 their smallest colliding sizes; ``model/README.rst`` lists what each leaves out. Deadlock

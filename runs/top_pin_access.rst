@@ -58,7 +58,7 @@ time.
 A lower bloat factor for the whole abstract also cleared the router, at 1 and at 0, but it
 opens the 2 um edge band of the slice on every layer. At a factor of 1 the top placed
 1,310 M2 and 314 M6 wire segments inside the slice outlines (before: 1 and none), and the
-closest pin pairs still shared one obstruction. We kept the rest of the abstract closed
+closest pin pairs still shared one obstruction. The rest of the abstract was kept closed
 instead.
 
 Results
@@ -96,7 +96,7 @@ Not checked
 The hold figure at FF fell from 8.0 to 1.1 ps, on the input path from
 ``link_ack_data[6]`` to ``u_tracker.ack_held[6]``, whose margin follows the clock tree.
 The change moves the top's global placement and everything after it: the four abstracts
-that we tried gave final hold at FF between 1.1 and 9.7 ps and final setup at SS between
+that were tried gave final hold at FF between 1.1 and 9.7 ps and final setup at SS between
 -12.7 and +24.5 ps, so this figure is the layout's spread more than a property of the fix.
 The sign-off slack check, flat timing across the hierarchy and the alignment of the slice
 trees were not run on this top. The DRC deck ran on 297 of the die's 1,484 windows. No
