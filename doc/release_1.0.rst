@@ -2,8 +2,9 @@ Release 1.0
 ===========
 
 Release 1.0 of Dormagen-WLS is the write-log shipping engine ``wls_top`` with its eight
-hardened index slices ``wls_slice``, on ASAP7 at 1.06 GHz, signed off at both levels. It
-is tagged ``v1.0`` in the repository.
+hardened index slices ``wls_slice``, on ASAP7 at 1.06 GHz, signed off at both levels. Its
+runs were made at three commits, named below, and its records are in commit ``7d5f5a5``.
+No tag marks it; release 1.0.1 is the same layout with its runs on one commit.
 
 How it was signed off
 ---------------------
