@@ -724,55 +724,117 @@ Run                          What it shows
                              between two operations on one bucket, a segment held open
                              for 65,600 cycles behind a full link queue, which must seal
                              by timeout as soon as the queue drains
-``test=backpressure``        host ready held low through the 2^16 window, link stalls
+``test=backpressure``        host ready held low through the 2^16 window, which starts at
+                             0xFFFFF so that every bit of the oldest undelivered number is
+                             set, link stalls
 ``test=resets``              each reset alone in mid-traffic, both together, at the
                              minimum lengths, from a random start, with an access in the
                              first cycle after each reset ends; every bucket written
                              before a core reset and looked up after it
 ``test=reset_transfer``      each reset alone and both in every cycle of a register
-                             write and a counter read
+                             write and a counter read; a fabric reset at 48 points of a
+                             sequence-base write, with the write data changed as it
+                             asserts, after which the next sequence number is the written
+                             base or the one that stood before the write
 ``test=index``               the first segment's acknowledgment held so that every
                              dependency is checked exactly: hits far apart in sequence
-                             numbers, single-way overlaps and containments, every bucket
-                             of every slice from a random start, random ranges
+                             numbers, single-way overlaps and containments, a merge into
+                             each of the eight ways of a full bucket that moves its last
+                             block up or its first block down (buckets 40 to 55), two
+                             hits one sequence number apart in ways k and k + 2 looked up
+                             0x7FFF and 0x8001 later, so that every distance bit decides
+                             the newest once (buckets 96 to 103), every other bucket of
+                             every slice from a random start, random ranges; then
+                             liveness at the watermark in all eight ways of two buckets
+                             of every slice, 64 words just below it and 64 at and above
+                             it, with the watermark at 0x00040 and at 0xFFFC0
 ``test=release``             every slice's head on each of the 32 unreleased-list entries
                              while segments are held, then released, and with the link
-                             held so that only the head covers a record
+                             held so that only the head covers a record; each slice's
+                             input queue full with its head on every entry in turn, while
+                             the other slices' descriptors pass on the bus
 ``test=crossing``            the watermark crossing a multiple of 2^18 with live entries,
                              and words written before a sequence-base write staying dead,
-                             in even and odd buckets; then 2^19 sequence numbers without
+                             in two rounds: buckets with an odd number of set bits are
+                             written across 0x40000 and the others across the wrap at
+                             2^20, so that a bucket whose number differs in one bit is
+                             always at age 2; then 2^19 sequence numbers without
                              a base write, after which words from before the base write
-                             stay dead over two steps of the ages (slices 6 and 7, every
-                             bucket), every way of a bucket is dead one step after its
-                             write with the watermark 2^18 to 2^19 past it, and every
-                             bucket is dead two steps after its write once bit 19 of the
-                             difference has wrapped (slices 0 to 5)
+                             stay dead over two steps of the ages (in each slice, the
+                             buckets whose lowest bit equals the slice's), every way of a
+                             bucket is dead one step after its write with the watermark
+                             2^18 to 2^19 past it, and every bucket is dead two steps
+                             after its write once bit 19 of the difference has wrapped
+                             (the other half of the buckets)
 ============================ =============================================================
 
-The crossing run is the longest of the bench (about 536,000 cycles). An age steps only
+The crossing run is the longest of the bench (about 541,000 cycles). An age steps only
 when the watermark that the slice sees crosses a multiple of 2^18, and a sequence-base
 write sets every age to 2 in the same cycle in which the slices see the new watermark, so
 only real progress of the watermark counts: two steps need 2^18 sequence numbers and the
 wrap of bit 19 needs 2^19. The mutants of the ages and of the liveness compare sit in one
 bucket or one way, which is why the run covers every bucket and every way.
 
-Three mutants cannot reach a port under any input. Dropping the reset term from the write
-stage's clock-gate enable in the slice changes nothing: in reset the gate is enabled
-anyway, and outside reset those registers are used only while ``write_valid`` is high,
-which follows a cycle in which the gate was enabled. Dropping the reset of ``write_valid``
-shows only if the slice's reset lasts a single cycle. With two or more, the extra cycle of
-``write_valid`` falls inside the reset, and the row that it writes belongs to a bucket of
-age 2, which is written back before any use. The reset synchronizer and the spine
-registers hold the slice in reset for at least two cycles (sixteen at the minimum length).
-A mutant that drops the reset of a head stage's register cannot reach an output once a
-reset has acted, since the slice holds its own reset one cycle longer.
+One mutant reaches a port only where the specification fixes nothing. Holding bit 1 of
+a dispatch credit counter at 0 makes a slice with two credits left look full, so the
+dispatch stops at six descriptors in flight to that slice instead of eight. The rates and
+the uncontended latency do not change, since six credits still cover the credit loop at
+one operation every two cycles. What changes is how many descriptors the engine takes
+before ``host_desc_ready`` falls behind a stalled link (two fewer), a number that the
+interface description does not give, so no test holds it.
 
-An SRAM's chip enable held at 1 (``ce`` of ``wls_sram``) cannot reach a port either. The
-SRAM then also reads in every cycle in which it is not written, at the head's bucket or at
-the row being written to another SRAM of the slice. Its output is used only in the capture
-cycle that follows an issued read, and that read has just refreshed it. Reads are issued on
-even cycles and rows are written three cycles later, on odd ones, so no extra read falls
-between an issued read and its capture. The extra reads cost power only.
+Some mutants cannot reach a port under any input. Those that the whole runs and the
+review draws of the mutation check met are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutation
+     - Why no port shows it
+   * - Reset term dropped from the write stage's clock-gate enable
+     - In reset the gate is enabled anyway, and outside reset those registers are used
+       only while ``write_valid`` is high, which follows a cycle in which the gate was
+       enabled.
+   * - Reset of ``write_valid`` dropped
+     - It shows only if the slice's reset lasts a single cycle. With two or more, the extra
+       cycle of ``write_valid`` falls inside the reset, and the row that it writes belongs
+       to a bucket of age 2, which is written back before any use. The reset synchronizer
+       and the spine registers hold the slice in reset for at least two cycles (sixteen
+       at the minimum length).
+   * - Reset of a head stage's register dropped
+     - The slice holds its own reset one cycle longer, so the register is cleared before
+       any use once a reset has acted.
+   * - Reset of ``in_valid_q`` dropped
+     - ``in_valid`` is low in every cycle of the slice's own reset. The column registers
+       that drive it are reset a cycle before the slice's ``reset_n`` falls and leave
+       their reset a cycle before it rises, with nothing to send in that cycle.
+   * - An SRAM's chip enable held at 1 (``ce`` of ``wls_sram``)
+     - The SRAM also reads in every cycle in which it is not written. Its output is used
+       only in the capture cycle that follows an issued read, and that read has just
+       refreshed it. Reads are issued on even cycles and rows are written three cycles
+       later, on odd ones, so no extra read falls between an issued read and its capture.
+       The extra reads cost power only.
+   * - A way's changed bit held at 1 (in the update stage, or in the write stage's
+       register)
+     - An SRAM is then also written when none of its ways changed. Such a way is live and
+       neither chosen nor covered, and it is written back exactly as it was read (valid
+       bit set, the rest of the word unchanged), so the write stores the word already
+       there.
+   * - Capture stage's clock gate enabled in more cycles (its reset term or
+       ``capture_valid`` held at 1)
+     - The capture registers are read only in the update cycle after their load and by
+       the write stage's registers at its end, before any extra load. A malformed
+       operation, whose capture the gate skips, writes no row, and its record carries no
+       dependency.
+   * - ``north_pop`` of a merge point held at 0 in a turn that falls to the through FIFO
+     - That turn is taken only while no source has been found, and ``north_pop`` is set
+       only together with ``found``, so it is already 0 there.
+   * - Reset term dropped from the clock-gate enable of an entry of the unreleased list or
+       of the output queue
+     - The entry is not loaded in reset. An entry is read only once it has been pushed
+       since the reset (the head and the output port take one only while the count is
+       above zero), so its content from before the reset never shows.
 
 The protocol models (``make model``) check the message rules and the slice pipeline at
 their smallest colliding sizes; ``model/README.rst`` lists what each leaves out. Deadlock
