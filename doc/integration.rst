@@ -4,14 +4,15 @@ Integration notes
 ``wls_top`` is a hard block on ASAP7. It holds eight copies of the hardened index slice
 ``wls_slice`` in two rows of four, with the top's own logic in a spine between the rows.
 The core clock ``core_clk`` runs at 943 ps (1.06 GHz) and the fabric clock ``ahb_clk`` at
-2.5 ns, asynchronous to it. Both levels passed their whole sign-off in one clean
-``make signoff`` of commit ``6794a27`` (slice run 8 and top run 7) and their release runs
-on commit ``829fe49``, for release 1.0. The ports and registers are described in the
-interface description, and the behaviour behind them in the specification.
+2.5 ns, asynchronous to it. Both levels passed their whole sign-off and their release
+runs on commit ``833a58e``, release 1.0.1, in one clean ``make signoff`` (slice run 9 and top
+run 8) and the two ``--release`` runs that followed it. The layout is release 1.0's. The
+ports and registers are described in the interface description, and the behaviour behind
+them in the specification.
 
 Each figure below names the run that produced it. All come from the clean
-``make signoff`` of commit ``6794a27``, its whole runs and its own checks, which gave the
-same figures as the earlier clean rebuild of commit ``4435d96``. A figure marked
+``make signoff`` of commit ``833a58e``, its whole runs and its own checks, which gave the same
+figures as those of release 1.0 (commit ``6794a27``). A figure marked
 *estimate* rests on the SRAM's timing and power views, which exist for the typical corner
 only, or on the slices' Liberty views standing in for their netlists.
 
@@ -36,7 +37,7 @@ layers           signals on M1 to M7 (M1 to M6 inside the slices), supply on M8 
 ================ ===========================================================================
 
 The outline, the channels and the places are those of the top's layout in the
-``make signoff`` of commit ``6794a27``, where ``make level-checks`` measured them.
+``make signoff`` of commit ``833a58e``, where ``make level-checks`` measured them.
 
 The pins sit on three edges, and the north edge has none.
 
@@ -82,9 +83,9 @@ VSS    50    x = 37.656 + 50 i for i = 0 to 9,       30 straps centred at x = 30
              y = 36.890 + 50 j for j = 0 to 4        and 42.856 + 50 i
 ====== ===== ======================================= =========================================
 
-The bump centres are those of the sign-off configuration's feed points, which top run 7
+The bump centres are those of the sign-off configuration's feed points, which top run 8
 read as 990 points on VDD and 750 on VSS, 15 on each pad. The M9 straps are those of the
-top's layout in the ``make signoff`` of commit ``6794a27``. Each is 1.6 um wide over the
+top's layout in the ``make signoff`` of commit ``833a58e``. Each is 1.6 um wide over the
 core height (y = 1.071 to 272.709 on VDD, to 272.880 on VSS), and three of them, 6 um
 apart, stand under each column of pads. Note that they stand 0.8 um west of the places
 that the grid script aims at, so the feed points lie on their east edges, but all three
@@ -100,15 +101,15 @@ levels add, 2.5% is given to the top and 0.5% to the slice.
 Level      Analysis            Sources                Current                   VDD    VSS
 ========== =================== ====================== ========================= ====== ======
 slice      sign-off ir, slice  ideal, over the        the slice's workload      0.31%  0.36%
-           run 8               slice's 37 VDD and 36  power of 23.11 mW
+           run 9               slice's 37 VDD and 36  power of 23.11 mW
                                VSS stripes on M6      (estimate)
 top        sign-off ir, top    ideal, at the 990 and  the top's workload        1.80%  1.94%
-           run 7               750 points on the M9   power, with each slice
+           run 8               750 points on the M9   power, with each slice
                                straps under the pads  drawing 23.11 mW at the
                                                       middles of its M6
                                                       stripes (estimate)
 top        ``make top-ir`` on  the same points, at    each slice's 23.11 mW     0.80%  0.89%
-           commit ``6794a27``  0.7 V                  spread over its supply
+           commit ``833a58e``  0.7 V                  spread over its supply
                                                       pins, and the top's
                                                       cells sharing the other
                                                       14.9 mW alike
@@ -140,7 +141,7 @@ top     M7,         x = 0.016 + 0.064 k from the   k = 0, 3, 6 and    2,736 of  
 ======= =========== ============================== ================== ========= ==========
 
 The counts and the audits (``make slice-audit`` and ``make top-audit``) are those of the
-``make signoff`` of commit ``6794a27``. Each audit reads the routed level and finds no
+``make signoff`` of commit ``833a58e``. Each audit reads the routed level and finds no
 wire of the level on a reserved track.
 
 Both sets of reserved tracks are for the chip's global routes. The M7 tracks let a route
@@ -164,7 +165,12 @@ abstract and routes 16 nets over it on M7 and 24 nets to its pins on every edge.
 global route has no overflow and the router leaves no marker, 15
 of the 16 nets cross on reserved tracks and every pin is reached. The net on the last
 reserved track, 0.176 um inside the east edge, is routed round the corner instead, which
-is a listed miss. No route on the M6 tracks over a slice was tried.
+is a listed miss. Trials traced it to the chip's global router: the detour appears only
+where the top's east edge lies a few tens of nanometres past a boundary of the router's
+gcell grid (0.570 um in the trial), and with the top moved by one 0.192 um step the net
+runs straight up its track. A chip that uses the last reserved track should place the top
+so that its east edge does not fall just past a gcell boundary, or check that net's route.
+No route on the M6 tracks over a slice was tried.
 
 Clocks
 ------
@@ -190,12 +196,12 @@ of a slice          the pins at x = 65.052, 193.788, 322.524 and        tree
 ============= ===== =================================================== ==================
 
 The insertion delays and skews at SS and FF are from ``make hier-timing`` in the
-``make signoff`` of commit ``6794a27``. It times both levels flat, each slice in its own
+``make signoff`` of commit ``833a58e``. It times both levels flat, each slice in its own
 netlist and parasitics. An arrival is counted from the
 ``core_clk`` pin and taken midway between its early and late values, so that the 5%
 derates do not count as skew. The skew is the spread over all 45,125 register and SRAM
 clock pins of both levels. The TT column and the ``ahb_clk`` row are from the top's
-sign-off in the same run, top run 7, which times the slices by their Liberty views.
+sign-off in the same run, top run 8, which times the slices by their Liberty views.
 
 ================================================ ============ ============ ============
 Figure                                           SS           TT           FF
@@ -214,7 +220,7 @@ Hold across the slice boundary at FF is +19.4 ps out of a slice and +49.5 ps int
 the same ``make hier-timing`` run.
 
 The slice's own tree, from its clock pin to its registers, has a mean arrival of 212.1 ps
-at SS, 155.5 ps at TT and 124.0 ps at FF, and a skew of 16.4 ps (slice run 8).
+at SS, 155.5 ps at TT and 124.0 ps at FF, and a skew of 16.4 ps (slice run 9).
 
 Port budgets
 ------------
@@ -250,7 +256,7 @@ mode, with no hold check. The constraints hold ``test_mode`` at 0 and ``scan_en`
 functional mode and both at 1 in shift mode, so a change of either is not timed and must
 be made while the clocks are stopped.
 
-Top run 7 met all budgets, with setup slack of +46.3 ps at SS and hold slack of +9.4 ps
+Top run 8 met all budgets, with setup slack of +46.3 ps at SS and hold slack of +9.4 ps
 at FF. Both are estimates, because that run times the slices by their Liberty views. The
 flat timing of ``make hier-timing`` gave +21.9 ps setup at SS and +9.0 ps hold at FF in
 the same ``make signoff``. Only its paths through an SRAM are estimates.
@@ -315,11 +321,11 @@ Chains   Flip-flops                                   Clock        Length
 ======== ============================================ ============ ================
 
 The lengths are those that the stitching reported in the layouts of the ``make signoff``
-of commit ``6794a27``. The four flip-flops of the two reset synchronizers are in no chain, and no
+of commit ``833a58e``. The four flip-flops of the two reset synchronizers are in no chain, and no
 chain ends on a synchronizer's first stage. Each flip-flop feeds the next from its
 inverted output, so a chain may invert the pattern. ``make scan-top`` traces the length
 and polarity of each chain from the netlist and shifts a pattern through all 20, and it
-passed in the ``make signoff`` of commit ``6794a27``.
+passed in the ``make signoff`` of commit ``833a58e``.
 
 Shift mode holds the test pins as follows.
 
@@ -350,9 +356,9 @@ cycles. That run is simulated without cell delays, so glitch power is not counte
 =========================== ========= ================================================
 Item                        Power     Run
 =========================== ========= ================================================
-one slice                   23.11 mW  slice run 8
-its four SRAMs              19.95 mW  slice run 8
-whole block                 199.7 mW  top run 7, with each slice counted at 23.11 mW
+one slice                   23.11 mW  slice run 9
+its four SRAMs              19.95 mW  slice run 9
+whole block                 199.7 mW  top run 8, with each slice counted at 23.11 mW
 eight slices                184.9 mW  eight times the slice's figure
 the top's own cells         14.9 mW   whole block less the slices
 =========================== ========= ================================================
@@ -364,24 +370,30 @@ Open items
 ----------
 
 * The chip route trial fails on one of its 16 nets over the top, the one on the last
-  reserved M7 track beside the east edge, which the global route takes round the corner
-  though the track is open. No route on the reserved M6 tracks over a slice was tried.
+  reserved M7 track beside the east edge, which the chip's global router takes round the
+  corner where the top's edge lies just past a gcell boundary. The abstract is not the
+  cause. No route on the reserved M6 tracks over a slice was tried.
+* Three reachable mutants of a bucket age survive the testbench, as listed in the release
+  note. The top's whole run still passes the mutation check's bars.
 * The watermark is larger than its function needs, with 8.3 synthesized cells a flip-flop
   against 4.3 in the head stages. A rewrite that orders by the sign of the difference would
   save an estimated 3,000 cells. It is not made, and the RTL stays as frozen.
-* The testbench's runs take 47 s together in top run 7, over the sign-off command's 40 s
-  guide, which makes the gate-level and mutant checks slow. The crossing run alone is
-  about 536,000 cycles.
-* ``make ci`` misses its 20-minute aim, at 39.0 minutes on a clean clone of commit
-  ``38cebb9``. The two levels' function checks are bound by the simulator's build of the
-  testbench, whose testbench module compiles on one core.
+* The testbench's runs take 52 s together in top run 8, over the sign-off command's
+  40 s guide, which makes the gate-level and mutant checks slow. The crossing run alone is
+  about 541,000 cycles.
+* ``make ci`` missed its 20-minute aim at its last timed run, 39.0 minutes on a clean clone
+  of commit ``38cebb9``, bound by the simulator's build of the testbench. That build has
+  since been cut to about eight minutes, and CI has not been timed again.
 * The scoreboard's limit on candidate rows is sensitive to shifts in the engine's timing.
 * Deadlock is not model-checked.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views for chip integration into ``build/handoff/``.
+``make handoff`` builds the views for chip integration into ``build/handoff/``. The
+abstracts and timing models are also committed in ``views/``, and each level's whole run
+checks that they equal the ones built from its layout. Both GDS are written without time
+stamps, so a rebuild gives the same checksums.
 
 ========================================== =================================================
 Files                                      Content

@@ -43,6 +43,10 @@ slice sign-off, run 8      slice     signed   0 (+27.1) 0        +9.0      0    
 top sign-off, run 7        top       signed   0 (+46.3) 0        +9.4      --    0         6,889
 slice release run          slice     release  0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
 top release run            top       release  0 (+46.3) 0        +9.4      --    0         6,889
+slice sign-off, run 9      slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+top sign-off, run 8        top       signed   0 (+46.3) 0        +9.4      --    0         6,889
+slice release run 1.0.1    slice     release  0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+top release run 1.0.1      top       release  0 (+46.3) 0        +9.4      --    0         6,889
 ========================== ========= ======== ========= ======== ========= ===== ========= ==========================
 
 Records:
@@ -64,3 +68,9 @@ Records:
   ``wls_top_release.txt``, ``own_checks_6794a27.txt`` and ``audits_6794a27.txt``, from the
   clean ``make signoff`` of commit ``6794a27`` and the release runs on commit ``829fe49``;
   ``handoff_manifest_38cebb9.txt``, the hand-off views of the release.
+* Release 1.0.1, all on commit ``833a58e``: ``review_draws_1.0.1.rst``, the further DRC and
+  mutation draws and what became of each survivor; the excerpts
+  ``wls_slice_signoff_run9.txt``, ``wls_top_signoff_run8.txt``,
+  ``wls_slice_release_833a58e.txt``, ``wls_top_release_833a58e.txt``, ``own_checks_833a58e.txt``,
+  ``audits_833a58e.txt`` and ``make_signoff_833a58e.txt`` from its clean ``make signoff`` and
+  release runs; ``handoff_manifest_833a58e.txt``, the hand-off views of the release.

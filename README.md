@@ -10,37 +10,36 @@ SRAMs.
 
 ![Routed top: eight slices around the central spine](doc/images/wls_top_routed.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is tagged `v1.0`. Both levels are **signed off**, and `signoff/pending` is
-empty.
+Release 1.0.1 is commit `833a58e`. Both levels are **signed off**, and `signoff/pending` is
+empty. Every run below was made on a clean checkout of that commit, with build/ linked to
+an empty folder and the threads pinned:
 
-* One `make signoff` from a clean checkout of commit `6794a27` (build/ linked to an empty
-  folder, threads pinned) rebuilt both levels from their sources, ran both whole sign-off
-  runs and every own check, both audits on their broken copies and the hand-off views,
-  and printed "every level and check passed". The slice's whole run 8 ends SIGNOFF PASS
-  with 28 checks passed, the top's run 7 SIGNOFF PASS with 29.
-* The checkout was then moved to commit `829fe49`, which changes only the view stage of
-  the top's hand-off abstract and adds the chip route trial. No input of either level's
-  layout or of any sign-off run changed. `signoff run signoff/NAME.toml --release` ran
-  there at each level. Both end SIGNOFF PASS, the slice's with 29 checks passed and the
-  top's with 30, the record check among them; nothing was open.
-* `make handoff` and `make chip-trial` ran last in the same checkout at commit `38cebb9`,
-  whose view stage (commit `dd48e11`) also opens the slices' reserved M6 tracks in the
-  top's abstract. The manifest is in `runs/handoff_manifest_38cebb9.txt`.
-* Every figure below comes from those runs. The commits after `dd48e11` change only
-  documents, run records and pictures.
+* `make signoff` rebuilt both levels from their sources, ran both whole sign-off runs, every
+  own check, both audits on their broken copies and the hand-off views, and printed
+  "every level and check passed" after 98 minutes. The slice's whole run ends
+  SIGNOFF PASS with 29 checks passed, the top's SIGNOFF PASS with 30; both now include
+  the `rebuilt` check of the committed views.
+* `signoff run signoff/wls_slice.toml --release` and `signoff run signoff/wls_top.toml
+  --release` then ended SIGNOFF PASS, the slice's with 30 checks passed and the
+  top's with 31, the record check among them; nothing was open.
+* `make handoff` ran last. Its manifest is in `runs/handoff_manifest_833a58e.txt`. Both GDS are
+  written without time stamps, and a rebuild gives the same checksums (slice `668dac62`,
+  top `c6de8181`).
 
-The release note, [doc/release_1.0.rst](doc/release_1.0.rst), lists what the release
-contains and what is not checked. Excerpts of the runs are in `runs/`.
+The layout is release 1.0's: the final DEFs of both levels have the checksums of the
+release 1.0 build. The commit after `833a58e` holds only the records that name it. The release
+note is [doc/release_1.0.1.rst](doc/release_1.0.1.rst); release 1.0's is
+[doc/release_1.0.rst](doc/release_1.0.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +46.3 ps; flat hierarchy +21.9 ps | slice run 8; top run 7; `make hier-timing` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +46.3 ps; flat hierarchy +21.9 ps | slice run 9; top run 8; `make hier-timing` |
 | Hold at FF | slack >= 0 | slice +9.0 ps; top +9.4 ps; flat hierarchy +9.0 ps | same runs |
-| Fabric clock | 2.5 ns | met | top run 7 |
+| Fabric clock | 2.5 ns | met | top run 8 |
 | Spread rate | >= 995 per 1,000 cycles | 1000.0 | bench `test=workload_spread` |
 | Hot-bucket rate | >= 499.5 per 1,000 cycles | 500.0 | bench `test=hot` |
 | Result latency | <= 14 cycles | 13 | bench `test=latency` |
@@ -49,23 +48,30 @@ contains and what is not checked. Excerpts of the runs are in `runs/`.
 | SLVT share per level | <= 35% | 0% at both levels (no SLVT cell is used) | `make level-checks` |
 | Slice utilization (plan's definition) | 52% | 51.77% routed | `make level-checks` |
 | Outline | near 2:1, channels <= 12 um | 525.312 x 273.780 um (1.92:1, 143,820 um2), channels 10.044 um, slice pins on the spine edge only | `make level-checks`; goals in both runs |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.31% (VDD) and 0.36% (VSS); top 1.80% and 1.94%; the own analysis of the top reads 0.80% and 0.89% | slice run 8; top run 7; `make top-ir` |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.31% (VDD) and 0.36% (VSS); top 1.80% and 1.94%; the own analysis of the top reads 0.80% and 0.89% | slice run 9; top run 8; `make top-ir` |
 | Size | about 216,000 placed cells | 8 x 19,812 (slice) + 44,381 (top) = 202,877 without taps and fill; the top's split by unit is in the specification, section Size | `make level-checks`, `make top-units` |
-| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. The three survivors, resets of the slice's write stage and of a head stage, reach no output (specification, section Verification) | slice run 8; top run 7 |
-| Power at the bench's workload (TT) | none | slice 23.1 mW each; top 199.7 mW with the eight slices | slice run 8; top run 7 |
+| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 19 of 20. Survivor 19, the reset of a head stage's register, reaches no output (specification, section Verification); control survivor 107, an age of slice 0 cleared to 0 instead of 2, is reachable and open (below). Review draws with seeds 1 and 2: slice 28 of 30 at both, top 29 and 28 of 30 (`runs/review_draws_1.0.1.rst`) | slice run 9; top run 8 |
+| Power at the bench's workload (TT) | none | slice 23.1 mW each; top 199.7 mW with the eight slices | slice run 9; top run 8 |
 | Router markers at the end of the top's detailed route | none | 0 | top route stage, `runs/top_pin_access.rst` |
-| Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets; `runs/audits_6794a27.txt` |
+| Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets; `runs/audits_833a58e.txt` |
 
-The run excerpts are `runs/wls_slice_signoff_run8.txt`, `runs/wls_top_signoff_run7.txt`,
-`runs/wls_slice_release.txt`, `runs/wls_top_release.txt`,
-`runs/own_checks_6794a27.txt` and `runs/audits_6794a27.txt`.
+The run excerpts are `runs/wls_slice_signoff_run9.txt`, `runs/wls_top_signoff_run8.txt`,
+`runs/wls_slice_release_833a58e.txt`, `runs/wls_top_release_833a58e.txt`,
+`runs/own_checks_833a58e.txt`, `runs/audits_833a58e.txt` and `runs/make_signoff_833a58e.txt`.
 
 ## Hand-off
 
 `make handoff` builds every view that chip integration takes over into `build/handoff/`,
 from the final databases of both levels, and lists each file in `MANIFEST.tsv` with its
-size, checksum, the make target that made it, its source and the commit. Nothing it
-builds is committed.
+size, checksum, the make target that made it, its source and the commit.
+
+The views that a chip integrates against are also committed, in [views/](views/README.rst):
+the abstracts of the slice and the top and their timing models at SS, FF and TT. Each
+file's first line names the make target that writes it. Each level's whole run compares
+the committed views with the ones just built (`[[rebuilt]]`), and the top is built and
+signed off with the committed slice views, so the slice's run proves them to be its own.
+After a layout change, `make views` copies the built views into `views/`. The GDS,
+netlists, parasitics and constraints stay build products.
 
 | Folder | Contents |
 |---|---|
@@ -104,15 +110,20 @@ Closed:
 * RTL of every unit at full size, eight ways per bucket, frozen at commit `b34ceda` (see the
   specification, section RTL freeze, for the derived outline and the change rule).
 * Both levels from synthesis to GDS with the rule set and a clean audit, and both whole
-  sign-off runs and both `--release` runs passing, from a clean checkout. Their figures are
-  recorded in `runs/signoff.csv`.
+  sign-off runs and both `--release` runs passing on one commit, from a clean checkout.
+  Their figures are recorded in `runs/signoff.csv`.
 * The top's supply grid, whose M8 straps stand every 5.4 um over the whole die.
 * The slices' clock feed, balanced against the top's registers at FF and SS.
 * The slice abstract's pin band, which the top's router reaches with no marker.
-* The hand-off views of both levels, with a manifest.
+* The hand-off views of both levels, with a manifest, and the views that a chip integrates
+  against committed in `views/` and compared with the layout by every whole run.
 * The project's own checks: flat timing and skew through the hierarchy with the 20 ps
   alignment, SLVT share, utilization, channels and pin sides, the top's static drop, the
   top's count by unit, the four-state reset check and the scan shift check.
+* Review draws (`runs/review_draws_1.0.1.rst`): DRC on further windows found no marker, and
+  the mutation check with two further seeds at each level passes after the testbench's
+  new cases. The mutants that no port can show are listed with their reasons in the
+  specification, section Verification.
 * Protocol models of the messages and of the slice pipeline (`make model`), safety
   properties only.
 
@@ -120,18 +131,24 @@ Open, and weaknesses:
 
 * The chip route trial on the top's abstract (`make chip-trial`) fails on one of its 16
   nets over the top: the net on the last open M7 track, 0.176 um inside the east edge, is
-  globally routed round the corner, though the track is open and the router leaves no
-  marker. The other 15 cross on open tracks, all 24 pins are reached, with no overflow.
-  This is a listed miss (`runs/chip_trial.rst`).
+  globally routed round the corner. Trials traced this to the chip's global router, not
+  the abstract: the detour appears only where the top's east edge lies a few tens of
+  nanometres past a gcell boundary, and moving the top by one 0.192 um step routes the
+  net straight. This stays a listed miss (`runs/chip_trial.rst`).
+* Three reachable mutants of a bucket age survive the new testbench, though release 1.0's caught each: 27 and 98 of the top's seed-2 review draw and control mutant 107 of top run 8, which still passes the bars (29 of 30 and 19 of 20). The long-age case of `test=crossing` now gives each bucket one of its two cases, and these mutants show only in the other; a second pass of 2^19 sequence numbers with the halves swapped would cover both. It is not made.
+* DRC review draws covered 85 of the slice's 120 windows and 557 of the top's
+  1,484; the rest were not drawn (`runs/review_draws_1.0.1.rst`).
 * The watermark is larger than its function needs (8.3 synthesized cells a flip-flop,
   against 4.3 in the head stages). A rewrite that orders by the sign of the difference
   would save an estimated 3,000 cells; it is not made, and the RTL stays as frozen.
-* The bench's runs take 47 s together in top run 7, over the sign-off command's 40 s guide,
-  which makes gatesim and mutants slow; the crossing run alone is about 536,000 cycles.
-* `make ci` passes 8 of 8 steps but misses its 20-minute aim: 39.0 minutes on a clean
-  clone of commit `38cebb9` with an empty HOME. The two levels' function checks are
-  bound by the simulator's build of the bench, whose testbench module compiles on one
-  core.
+* The bench's runs take 52 s together in top run 8, over the sign-off command's 40 s
+  guide, which makes gatesim and mutants slow; the crossing run alone is about 541,000
+  cycles.
+* `make ci` missed its 20-minute aim at its last timed run, 39.0 minutes on a clean clone of
+  commit `38cebb9`, bound by the simulator's build of the bench. Since then the bench's
+  loops are kept rolled, so its C++ is 13.0 MB with the new cases (14.9 MB before them,
+  36.5 MB with them unrolled), and the top's synthesis and early sign-off no longer wait
+  for the slice's layout. CI has not been timed again.
 * The scoreboard's limit on candidate rows is sensitive to shifts in the engine's timing.
 * Deadlock is not model-checked.
 
@@ -152,7 +169,8 @@ cores.
 | `make hier-timing`, `make level-checks`, `make top-ir` | the project's own checks across the hierarchy |
 | `make top-units` | the top's cells by unit, synthesized and placed |
 | `make handoff`, `make chip-trial` | the hand-off views, and the chip route trial on the top's abstract |
-| `make signoff` | every level rebuilt, signed off, checked and handed off (outside CI) |
+| `make views` | copies the built release views into `views/` after a layout change |
+| `make signoff` | every level rebuilt, signed off, checked and handed off (outside CI); the steps run side by side on pinned cores, each with its log in `build/steps/` |
 | `make model` | protocol models (outside CI) |
 
 The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF PASS counts
@@ -166,6 +184,6 @@ Build outputs go to `build/`.
 * `doc/spec.rst`: the specification, with floorplan, clocking and the derived sizes.
 * `doc/interface.rst`: ports, formats and registers.
 * `doc/integration.rst`: integration notes for the chip around the block.
-* `doc/release_1.0.rst`: the release note.
+* `doc/release_1.0.1.rst` and `doc/release_1.0.rst`: the release notes.
 * `doc/design_review.rst`: the plan review's findings and what covers each.
 * `runs/index.rst`: the run table and the run records.
