@@ -14,17 +14,24 @@ SLICE_BOUND ?= 20
 # Rate check: one key written over both blocks back to back, with a window wide enough that
 # the credits and the release delay decide the rate
 RATE_SETTINGS := -e 's/^  IDEAL : 0;/  IDEAL : 1;/' -e 's/^  SEQS : 16;/  SEQS : 32;/' \
-                 -e 's/^  QUARTER : 4;/  QUARTER : 8;/' -e 's/^  LAG : 3;/  LAG : 8;/' -e '/cover "/d'
+                 -e 's/^  QUARTER : 4;/  QUARTER : 8;/' -e 's/^  LAG : 3;/  LAG : 8;/' -e '/^ *cover /d'
 
-.PHONY: all messages slice slice_rate broken clean
+# Progress check: the messages model with a fair link, no resets and the seal count set
+# before the engine is enabled, at one slice and one epoch.  Its covers are dropped because
+# the reset cases cannot occur.
+PROGRESS_SETTINGS := -e 's/^  PROGRESS : 0;/  PROGRESS : 1;/' -e 's/^  SLICES : 2;/  SLICES : 1;/' \
+                     -e 's/^  EPOCHS : 2;/  EPOCHS : 1;/' -e '/^ *cover /d'
 
-all: messages slice slice_rate
+.PHONY: all messages slice slice_rate progress broken broken_run clean
 
-# build and run one checker: $(1) name, $(2) source, $(3) sed edits, $(4) rumur options
+all: messages slice slice_rate progress
+
+# build one checker: $(1) name, $(2) source, $(3) sed edits, $(4) rumur options, $(5) any word
+# for a progress check, which keeps the liveness properties and detects deadlocks
 define checker
 	mkdir -p $(BUILD)
-	sed -e '/^liveness/,$$d' $(3) $(2) > $(BUILD)/$(1).m
-	$(RUMUR) --threads $(THREADS) --deadlock-detection off $(4) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	sed $(if $(5),,-e '/^liveness/,$$d') $(3) $(2) > $(BUILD)/$(1).m
+	$(RUMUR) --threads $(THREADS) --deadlock-detection $(if $(5),stuttering,off) $(4) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
 	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
 endef
 
@@ -43,8 +50,14 @@ slice_rate:
 	timeout $(TIME_LIMIT) $(BUILD)/slice_rate > $(BUILD)/slice_rate.log
 	tail -n 8 $(BUILD)/slice_rate.log
 
+progress:
+	$(call checker,progress,$(MODEL_DIR)/messages.m,$(PROGRESS_SETTINGS),,progress)
+	timeout $(TIME_LIMIT) $(BUILD)/progress > $(BUILD)/progress.log
+	tail -n 8 $(BUILD)/progress.log
+
 # Deliberately broken variants.  Each must end in an error; a variant that passes fails here.
 MESSAGE_VARIANTS := 1 2 3 4 5 7 8
+PROGRESS_VARIANTS := 9 10
 SLICE_VARIANTS := 2 3
 
 broken:
@@ -58,14 +71,20 @@ broken:
 	done
 	@$(MAKE) --no-print-directory -f $(MODEL_DIR)/Makefile broken_run NAME=slice_rate_v1 \
 	  SOURCE=$(MODEL_DIR)/slice.m EDITS="$(RATE_SETTINGS) -e 's/^  VARIANT : 0;/  VARIANT : 1;/'" OPTIONS=
+	@set -e; for v in $(PROGRESS_VARIANTS); do \
+	  $(MAKE) --no-print-directory -f $(MODEL_DIR)/Makefile broken_run NAME=progress_v$$v \
+	    SOURCE=$(MODEL_DIR)/messages.m EDITS="$(PROGRESS_SETTINGS) -e 's/^  VARIANT : 0;/  VARIANT : $$v;/'" \
+	    OPTIONS= PROGRESS=progress; \
+	done
 
 broken_run:
-	$(call checker,$(NAME),$(SOURCE),$(EDITS),$(OPTIONS) --counterexample-trace diff)
+	$(call checker,$(NAME),$(SOURCE),$(EDITS),$(OPTIONS) --counterexample-trace diff,$(PROGRESS))
 	@timeout $(TIME_LIMIT) $(BUILD)/$(NAME) > $(BUILD)/$(NAME).log; status=$$?; \
-	if [ $$status -ne 1 ] || ! grep -q 'error trace for' $(BUILD)/$(NAME).log; then \
+	if [ $$status -ne 1 ] || ! grep -q -e 'error trace for' -e 'violated:' $(BUILD)/$(NAME).log; then \
 	  echo "$(NAME): no error found (exit $$status)"; exit 1; \
 	fi; \
-	grep -m 1 -A 2 'error trace for' $(BUILD)/$(NAME).log | tail -n 1 | sed 's/^\s*/$(NAME): /'
+	{ grep -m 1 -A 2 'error trace for' $(BUILD)/$(NAME).log | tail -n 1; \
+	  grep -m 1 'violated:' $(BUILD)/$(NAME).log; } | head -n 1 | sed 's/^\s*/$(NAME): /'
 
 clean:
 	rm -rf $(BUILD)

@@ -2,6 +2,7 @@
 
 const
   VARIANT : 0;
+  PROGRESS : 0;
   SLICES : 2;
   IDS : 2;
   SEQS : 4;
@@ -50,12 +51,14 @@ type
     stale : boolean;
   end;
 
-  -- stale marks what the link holds from before the last core reset (checker only)
+  -- stale marks what the link holds from before the last core reset (checker only), owed a
+  -- segment that the link has not yet acknowledged as good (progress check only)
   known_t : record
     valid : boolean;
     generation : gen_t;
     epoch : epoch_t;
     stale : boolean;
+    owed : boolean;
   end;
 
   seq_option_t : record
@@ -312,6 +315,7 @@ begin
     undefine known[i].generation;
     undefine known[i].epoch;
     undefine known[i].stale;
+    undefine known[i].owed;
   end;
   for k : slot_t do
     acks[k].valid := false;
@@ -375,15 +379,16 @@ ruleset slice : slice_t do
     writes[oldest_in_state(slice, W_QUEUED)].state := W_RETURN;
   end;
 
-  -- The head chain's report reaches the tracker; the dispatch floor lets go of every write
-  -- that the report covers.
+  -- The head chain's report reaches the tracker, and the dispatch floor lets go of every write
+  -- that reached the slice.  A write released before the report is let go as well, because
+  -- its segment covers it by then and the floor would otherwise hold the watermark for good.
   rule "head report reaches tracker"
     true
   ==>
   begin
     head_seen[slice] := oldest_of_slice(slice);
     for s : seq_t do
-      if in_slice_list(s) & writes[s].slice = slice then
+      if writes[s].state != W_IDLE & writes[s].state != W_STAMPED & writes[s].slice = slice then
         writes[s].floor := false;
       end;
     end;
@@ -446,7 +451,7 @@ ruleset slice : slice_t; s : seq_t do
     end;
     writes[s].state := W_PACKED;
     writes[s].segment := filling_id;
-    if VARIANT != 8 then
+    if VARIANT != 8 & (VARIANT != 9 | segments[filling_id].count > 1) then
       release_pending[slice] := release_pending[slice] + 1;
     end;
   end;
@@ -458,7 +463,9 @@ rule "seal on count"
 begin
   segments[filling_id].state := S_QUEUED;
   link_queue[link_count] := filling_id;
-  link_count := link_count + 1;
+  if VARIANT != 10 | link_count = 0 then
+    link_count := link_count + 1;
+  end;
   filling := false;
   undefine filling_id;
 end;
@@ -487,6 +494,7 @@ begin
     known[i].generation := segments[i].generation;
     known[i].epoch := segments[i].epoch;
     known[i].stale := false;
+    known[i].owed := PROGRESS = 1;
   end;
   for k : 0..IDS-2 do
     if k + 1 < link_count then
@@ -511,6 +519,9 @@ ruleset i : id_t; k : slot_t do
     acks[k].epoch := known[i].epoch;
     acks[k].negative := negative;
     acks[k].stale := known[i].stale;
+    if !negative then
+      known[i].owed := false;
+    end;
   end;
   end;
 
@@ -528,14 +539,17 @@ ruleset i : id_t; k : slot_t do
 end;
 
 ruleset i : id_t do
+  -- The progress check assumes a fair link, which keeps every segment that it took until it
+  -- has sent a good acknowledgment for it.
   rule "link forgets segment"
-    known[i].valid
+    known[i].valid & !known[i].owed
   ==>
   begin
     known[i].valid := false;
     undefine known[i].generation;
     undefine known[i].epoch;
     undefine known[i].stale;
+    undefine known[i].owed;
   end;
 end;
 
@@ -586,6 +600,7 @@ ruleset k : slot_t do
         undefine known[id].generation;
         undefine known[id].epoch;
         undefine known[id].stale;
+        undefine known[id].owed;
       end;
     elsif taken then
       cover "negative acknowledgment kept open" true;
@@ -678,8 +693,9 @@ end;
 
 -- Resets and registers
 
+-- A reset drops the writes in flight, so the progress check runs without resets.
 rule "core reset alone"
-  true
+  PROGRESS = 0
 ==>
 begin
   core_reset();
@@ -693,7 +709,7 @@ begin
 end;
 
 rule "core and AHB reset together"
-  true
+  PROGRESS = 0
 ==>
 begin
   core_reset();
@@ -713,8 +729,10 @@ ruleset e : epoch_t do
 end;
 
 ruleset count : 1..MAX_SEAL do
+  -- The progress check takes the seal count only before the engine is enabled, because a
+  -- register write that is always possible would hide every deadlock.
   rule "software writes SEAL_COUNT"
-    seal_count != count
+    seal_count != count & (PROGRESS = 0 | !enabled)
   ==>
   begin
     seal_count := count;
