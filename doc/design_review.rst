@@ -64,7 +64,9 @@ refers to a deliberately broken model of ``make -C model broken``.
      - An idle engine never completes its last write.
      - H
      - Heads carry a valid bit, and the floor is the next sequence number when nothing is pending.
-     - Messages model liveness (written, not yet run to the end), ``test=latency``.
+     - Messages model progress check at one slice and one epoch (``make -C model progress``:
+       every stamped write completes and no state deadlocks; fails on variants 9 and 10),
+       ``test=latency``.
    * - R10
      - The dispatch floor let go before the head report reached the tracker.
      - H

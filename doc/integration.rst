@@ -373,19 +373,18 @@ Open items
   reserved M7 track beside the east edge, which the chip's global router takes round the
   corner where the top's edge lies just past a gcell boundary. The abstract is not the
   cause. No route on the reserved M6 tracks over a slice was tried.
-* Three reachable mutants of a bucket age survive the testbench, as listed in the release
-  note. The top's whole run still passes the mutation check's bars.
+* The testbench changed after release 1.0.1, and no release has been made on it yet:
+  every bucket now gets both age checks, the backpressure depth is checked for every
+  slice, and the checks hold when the engine's timing moves (``runs/testbench_1.0.2.rst``).
 * The watermark is larger than its function needs, with 8.3 synthesized cells a flip-flop
   against 4.3 in the head stages. A rewrite that orders by the sign of the difference would
   save an estimated 3,000 cells. It is not made, and the RTL stays as frozen.
-* The testbench's runs take 52 s together in top run 8, over the sign-off command's
-  40 s guide, which makes the gate-level and mutant checks slow. The crossing run alone is
-  about 541,000 cycles.
-* ``make ci`` missed its 20-minute aim at its last timed run, 39.0 minutes on a clean clone
-  of commit ``38cebb9``, bound by the simulator's build of the testbench. That build has
-  since been cut to about eight minutes, and CI has not been timed again.
-* The scoreboard's limit on candidate rows is sensitive to shifts in the engine's timing.
-* Deadlock is not model-checked.
+* The testbench's runs take 71.5 s together, over the sign-off command's 40 s guide, which
+  makes the gate-level and mutant checks slow. The crossing run alone is about 809,000
+  cycles, since both age checks in every bucket need three steps of the ages.
+* ``make ci`` passed in 32.6 minutes on the landing of commit ``0f2bcd3``, over its
+  20-minute aim, and has not been timed with the new testbench.
+* The protocol models' progress check runs at one slice and one epoch only.
 
 Hand-off views
 --------------

@@ -334,6 +334,27 @@ every segment within 1,000 cycles. With the 32 segments, a seal count of at leas
 every segment busy for that round trip (1,000 records in flight need 32 segments of 32).
 The testbench's link model states the delay and seal count it uses.
 
+Backpressure depth
+------------------
+
+The dispatch holds 8 input credits for each slice. When the link stops taking segments,
+the engine goes on accepting descriptors until its buffers on the way to the link are
+full, and only then does ``host_desc_ready`` fall. With SEAL_COUNT at 1 and an empty
+engine, a run of descriptors that all go to one slice of column *c* is accepted up to
+exactly 23 + 3 x (3 - c) descriptors: 32 for slices 0 and 1, 29 for slices 2 and 3, 26
+for slices 4 and 5 and 23 for slices 6 and 7. The records fill, from the link back:
+
+* the sealer, with a segment on the link port, one in the link queue and the filling
+  segment at its count (3);
+* the sealer's input FIFO and the through FIFO of every merge point east of the column
+  (3 each);
+* the slice's return buffer (3) and output FIFO (4);
+* the slice's input queue, which its 8 credits fill.
+
+The last two descriptors wait in the sequencer and in the dispatch, which holds the one
+that found no credit. A design that changes any of these depths changes this number, and
+the testbench checks it for every slice.
+
 Clocks, resets and test
 -----------------------
 
@@ -699,7 +720,15 @@ completion, acknowledgment outcome and register access against it. Where the wat
 makes liveness depend on timing, the bench checks bounds instead of the exact dependency:
 the reported dependency must name an earlier write to the same bucket, lie below the
 record's own sequence number, and be at least the newest overlapping write of the same
-key that was not yet acknowledged.
+key that was not yet acknowledged. The watermark's delay to the slices is not fixed, so
+an entry that the watermark passed less than 256 cycles before a lookup counts as either
+live or dead. In a segment of several records, a record whose dependency the model cannot
+narrow down takes every earlier write of its bucket as a candidate, and the segment's CRC
+and dependency bound pick the one reported. No check depends on the pipeline's depth
+beyond what this specification states (the latency table, D = 3 and the backpressure
+depth). The bench passes with the watermark reaching the slices one and two cycles later
+than now, and with one more register stage on the link segment port, whose latency figure
+then rises from 13 to 14 cycles.
 
 ============================ =============================================================
 Run                          What it shows
@@ -724,9 +753,11 @@ Run                          What it shows
                              between two operations on one bucket, a segment held open
                              for 65,600 cycles behind a full link queue, which must seal
                              by timeout as soon as the queue drains
-``test=backpressure``        host ready held low through the 2^16 window, which starts at
+``test=backpressure``        the backpressure depth of every slice behind a stalled link;
+                             host ready held low through the 2^16 window, which starts at
                              0xFFFFF so that every bit of the oldest undelivered number is
-                             set, link stalls
+                             set; a waiting completion whose last number has bits 16 to
+                             19 set; link stalls
 ``test=resets``              each reset alone in mid-traffic, both together, at the
                              minimum lengths, from a random start, with an access in the
                              first cycle after each reset ends; every bucket written
@@ -758,30 +789,36 @@ Run                          What it shows
                              in two rounds: buckets with an odd number of set bits are
                              written across 0x40000 and the others across the wrap at
                              2^20, so that a bucket whose number differs in one bit is
-                             always at age 2; then 2^19 sequence numbers without
-                             a base write, after which words from before the base write
-                             stay dead over two steps of the ages (in each slice, the
-                             buckets whose lowest bit equals the slice's), every way of a
-                             bucket is dead one step after its write with the watermark
-                             2^18 to 2^19 past it, and every bucket is dead two steps
-                             after its write once bit 19 of the difference has wrapped
-                             (the other half of the buckets)
+                             always at age 2; then three steps of the ages without a
+                             base write, in which every bucket is checked twice: in each
+                             slice the buckets whose lowest bit equals the slice's keep
+                             words from before the base write, which must stay dead two
+                             steps after it, and are looked up again 2^19 after that
+                             lookup; the other half are written just after the base
+                             write and looked up four steps later, after bit 19 of the
+                             difference has wrapped; every way of bucket k of slice k
+                             is dead one step after its write with the watermark 2^18 to
+                             2^19 past it, and again 2^19 after its next write
 ============================ =============================================================
 
-The crossing run is the longest of the bench (about 541,000 cycles). An age steps only
+The crossing run is the longest of the bench (about 809,000 cycles). An age steps only
 when the watermark that the slice sees crosses a multiple of 2^18, and a sequence-base
 write sets every age to 2 in the same cycle in which the slices see the new watermark, so
 only real progress of the watermark counts: two steps need 2^18 sequence numbers and the
 wrap of bit 19 needs 2^19. The mutants of the ages and of the liveness compare sit in one
-bucket or one way, which is why the run covers every bucket and every way.
+bucket or one way, which is why the run covers every bucket and every way. Each bucket
+needs two checks. An age that steps on from 2 shows only in a bucket left unwritten for
+two steps while it stands at 2, and an age that never reaches 2 shows only in a bucket
+looked up 2^19 after its last write. Every write ends the first check, so in one bucket
+the two take at least 3 x 2^18 sequence numbers one after the other. The run therefore
+goes on for three steps after its last base write (0x3F000 to past 0x00A00) instead of
+two, which costs about 268,000 cycles.
 
-One mutant reaches a port only where the specification fixes nothing. Holding bit 1 of
-a dispatch credit counter at 0 makes a slice with two credits left look full, so the
-dispatch stops at six descriptors in flight to that slice instead of eight. The rates and
-the uncontended latency do not change, since six credits still cover the credit loop at
-one operation every two cycles. What changes is how many descriptors the engine takes
-before ``host_desc_ready`` falls behind a stalled link (two fewer), a number that the
-interface description does not give, so no test holds it.
+Holding bit 1 of a dispatch credit counter at 0 makes a slice with two credits left look
+full, so the dispatch stops at six descriptors in flight to that slice instead of eight.
+The rates and the uncontended latency do not change, since six credits still cover the
+credit loop at one operation every two cycles, but the backpressure depth falls by two,
+and ``test=backpressure`` checks that depth for every slice.
 
 Some mutants cannot reach a port under any input. Those that the whole runs and the
 review draws of the mutation check met are these:
@@ -835,8 +872,27 @@ review draws of the mutation check met are these:
      - The entry is not loaded in reset. An entry is read only once it has been pushed
        since the reset (the head and the output port take one only while the count is
        above zero), so its content from before the reset never shows.
+   * - Bit 19 of a segment's offset in the watermark held at 0
+     - An offset has bit 19 set only for a segment that the watermark has just passed.
+       The dispatch floor is always an input, never lies below the watermark and lies less
+       than 2^16 above it, so an offset of 2^19 or more never wins the minimum, with or
+       without that bit.
+   * - A tracker entry that skips the filling state (``free_id == i`` held at 0)
+     - A filling entry and a free one look the same to every reader of the table: neither
+       counts as sealed for the watermark, neither takes an acknowledgment, and the free
+       list, not the table, gives out ids. The seal then moves the entry to queued as
+       before.
+   * - A tracker row's clock gate enabled by ``seal_id`` alone (``seal`` held at 1)
+     - ``seal_id`` names the filling segment and keeps that id after its seal until the
+       next record opens a new segment. In that time the sealer's lowest does not change,
+       so the row reloads the value it already holds, and the row of a filling segment is
+       read only after its seal writes it.
 
 The protocol models (``make model``) check the message rules and the slice pipeline at
-their smallest colliding sizes; ``model/README.rst`` lists what each leaves out. Deadlock
-is not model-checked yet, and the bucket ages' second step (after the watermark has moved
-2^18) is beyond the models' depth; the bench reaches it in ``test=crossing``.
+their smallest colliding sizes; ``model/README.rst`` lists what each leaves out. A
+progress check runs the message model at one slice and one epoch, without resets, with a
+link that keeps every segment it took until it has acknowledged it: from every reachable
+state all stamped writes can still complete, and no state is a deadlock. It is not run at
+two slices, where its proof did not end within the models' five-minute limit. The bucket
+ages' second step (after the watermark has moved 2^18) is beyond the models' depth; the
+bench reaches it in ``test=crossing``.

@@ -74,3 +74,7 @@ Records:
   ``wls_slice_release_833a58e.txt``, ``wls_top_release_833a58e.txt``, ``own_checks_833a58e.txt``,
   ``audits_833a58e.txt`` and ``make_signoff_833a58e.txt`` from its clean ``make signoff`` and
   release runs; ``handoff_manifest_833a58e.txt``, the hand-off views of the release.
+* ``testbench_1.0.2.rst``: the testbench after release 1.0.1 (commit ``d0d4044``): both
+  age checks in every bucket, the backpressure depth, the runs with the engine's timing
+  moved, the mutation draws at further seeds, the models' progress check and the bench's
+  time.

@@ -50,7 +50,7 @@ note is [doc/release_1.0.1.rst](doc/release_1.0.1.rst); release 1.0's is
 | Outline | near 2:1, channels <= 12 um | 525.312 x 273.780 um (1.92:1, 143,820 um2), channels 10.044 um, slice pins on the spine edge only | `make level-checks`; goals in both runs |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.31% (VDD) and 0.36% (VSS); top 1.80% and 1.94%; the own analysis of the top reads 0.80% and 0.89% | slice run 9; top run 8; `make top-ir` |
 | Size | about 216,000 placed cells | 8 x 19,812 (slice) + 44,381 (top) = 202,877 without taps and fill; the top's split by unit is in the specification, section Size | `make level-checks`, `make top-units` |
-| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 19 of 20. Survivor 19, the reset of a head stage's register, reaches no output (specification, section Verification); control survivor 107, an age of slice 0 cleared to 0 instead of 2, is reachable and open (below). Review draws with seeds 1 and 2: slice 28 of 30 at both, top 29 and 28 of 30 (`runs/review_draws_1.0.1.rst`) | slice run 9; top run 8 |
+| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 19 of 20. Survivor 19, the reset of a head stage's register, reaches no output (specification, section Verification); control survivor 107, an age step of slice 0 that writes 0, survived release 1.0.1's testbench and is caught by that of commit `d0d4044` (top's default draw 20 of 20 in control logic, `runs/testbench_1.0.2.rst`). Review draws with seeds 1 and 2: slice 28 of 30 at both, top 29 and 28 of 30 (`runs/review_draws_1.0.1.rst`) | slice run 9; top run 8; `--only mutants` at `d0d4044` |
 | Power at the bench's workload (TT) | none | slice 23.1 mW each; top 199.7 mW with the eight slices | slice run 9; top run 8 |
 | Router markers at the end of the top's detailed route | none | 0 | top route stage, `runs/top_pin_access.rst` |
 | Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets; `runs/audits_833a58e.txt` |
@@ -124,8 +124,11 @@ Closed:
   the mutation check with two further seeds at each level passes after the testbench's
   new cases. The mutants that no port can show are listed with their reasons in the
   specification, section Verification.
-* Protocol models of the messages and of the slice pipeline (`make model`), safety
-  properties only.
+* Protocol models of the messages and of the slice pipeline (`make model`), with a
+  progress check: every stamped write completes and no state is a deadlock, at one
+  slice and one epoch.
+* The backpressure depth, the descriptors accepted for one slice behind a stalled link,
+  is given in the specification and checked exactly for every slice.
 
 Open, and weaknesses:
 
@@ -135,22 +138,38 @@ Open, and weaknesses:
   the abstract: the detour appears only where the top's east edge lies a few tens of
   nanometres past a gcell boundary, and moving the top by one 0.192 um step routes the
   net straight. This stays a listed miss (`runs/chip_trial.rst`).
-* Three reachable mutants of a bucket age survive the new testbench, though release 1.0's caught each: 27 and 98 of the top's seed-2 review draw and control mutant 107 of top run 8, which still passes the bars (29 of 30 and 19 of 20). The long-age case of `test=crossing` now gives each bucket one of its two cases, and these mutants show only in the other; a second pass of 2^19 sequence numbers with the halves swapped would cover both. It is not made.
+* The testbench changed after release 1.0.1 (commit `d0d4044`, `runs/testbench_1.0.2.rst`):
+  both age checks in every bucket, the backpressure depth of every slice, and checks that
+  hold when the engine's timing moves. Release 1.0.2 on that testbench, with a clean
+  `make signoff`, both `--release` runs and `make handoff`, has not been made, so the
+  signed-off figures above are still release 1.0.1's.
+* With that testbench the top's mutation check catches the three age mutants that
+  survived release 1.0.1's (control 107 of the default draw, 27 and 98 of seed 2) and the
+  completion mutant of seed 4, and every draw repeated (the default, seeds 2, 3, 4 and 6) passes its bars. Seed 4's
+  draw still leaves three turn mutants of the merge points and a swap of the two slices
+  of every column by the sequencer's hash unanswered, and the reasons given for the
+  survivors that no port can show rest on reading the RTL (`runs/testbench_1.0.2.rst`).
 * DRC review draws covered 85 of the slice's 120 windows and 557 of the top's
   1,484; the rest were not drawn (`runs/review_draws_1.0.1.rst`).
 * The watermark is larger than its function needs (8.3 synthesized cells a flip-flop,
   against 4.3 in the head stages). A rewrite that orders by the sign of the difference
   would save an estimated 3,000 cells; it is not made, and the RTL stays as frozen.
-* The bench's runs take 52 s together in top run 8, over the sign-off command's 40 s
-  guide, which makes gatesim and mutants slow; the crossing run alone is about 541,000
-  cycles.
-* `make ci` missed its 20-minute aim at its last timed run, 39.0 minutes on a clean clone of
-  commit `38cebb9`, bound by the simulator's build of the bench. Since then the bench's
-  loops are kept rolled, so its C++ is 13.0 MB with the new cases (14.9 MB before them,
-  36.5 MB with them unrolled), and the top's synthesis and early sign-off no longer wait
-  for the slice's layout. CI has not been timed again.
-* The scoreboard's limit on candidate rows is sensitive to shifts in the engine's timing.
-* Deadlock is not model-checked.
+* The bench's runs take 71.5 s together at commit `d0d4044` (measured by
+  `tests/run_bench.sh` beside other jobs), over the sign-off command's 40 s guide, which
+  makes gatesim and mutants slow. The crossing run sets it (50 s, about 809,000 cycles):
+  checking every bucket for both kinds of age fault takes three steps of the ages,
+  3 x 2^18 sequence numbers of real progress at one a cycle.
+* `make ci` passed in 1,957 s (32.6 minutes) on the landing of commit `0f2bcd3`, over its
+  20-minute aim. Its longest steps are the function checks of the two levels, each of
+  which builds the bench and runs every run once for the bench and coverage and again for
+  each of the 50 mutants; the longer crossing run adds to both. It has not been timed on
+  the new testbench.
+* The progress check of the protocol models (every stamped write completes, no deadlock)
+  runs at one slice and one epoch without resets; at two slices its proof does not end
+  within the models' five-minute limit.
+* The scoreboard treats an entry that the watermark passed less than 256 cycles before a
+  lookup as possibly live, so a watermark more than about 250 cycles late at the slices
+  would need that margin widened.
 
 ## Using the repository
 
