@@ -379,7 +379,7 @@ Open items
 * The watermark is larger than its function needs, with 8.3 synthesized cells a flip-flop
   against 4.3 in the head stages. A rewrite that orders by the sign of the difference would
   save an estimated 3,000 cells. It is not made, and the RTL stays as frozen.
-* The testbench's runs take 71.5 s together, over the sign-off command's 40 s guide, which
+* The testbench's runs take 58 s together, over the sign-off command's 40 s guide, which
   makes the gate-level and mutant checks slow. The crossing run alone is about 809,000
   cycles, since both age checks in every bucket need three steps of the ages.
 * ``make ci`` passed in 32.6 minutes on the landing of commit ``0f2bcd3``, over its

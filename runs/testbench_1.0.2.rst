@@ -263,7 +263,10 @@ latency            0.3 s  **total**          71.5 s
 registers          0.6 s
 ================== ====== ================== ======
 
-That is over the sign-off command's guide of 40 s, and the crossing run sets it. Its
+On an otherwise idle machine, the sign-off command's bench check on a clean clone of
+commit ``11a7269`` (``signoff run signoff/wls_top.toml --only lock,design,bench -j 8``)
+passed its 16 items and noted ``the runs took 58 s in all; over 40 s makes gatesim and
+mutants slow``. Either figure is over the guide of 40 s, and the crossing run sets it. Its
 length follows from the ages: two checks in each bucket need three steps of real
 watermark progress, 3 x 2^18 sequence numbers at one a cycle, and the simulator runs the
 engine at about 17,000 cycles a second. A sampling profile of the release 1.0.1 bench's

@@ -154,9 +154,10 @@ Open, and weaknesses:
 * The watermark is larger than its function needs (8.3 synthesized cells a flip-flop,
   against 4.3 in the head stages). A rewrite that orders by the sign of the difference
   would save an estimated 3,000 cells; it is not made, and the RTL stays as frozen.
-* The bench's runs take 71.5 s together at commit `d0d4044` (measured by
-  `tests/run_bench.sh` beside other jobs), over the sign-off command's 40 s guide, which
-  makes gatesim and mutants slow. The crossing run sets it (50 s, about 809,000 cycles):
+* The bench's runs take 58 s together by the sign-off command's bench check on a clean
+  clone of commit `11a7269` (71.5 s by `tests/run_bench.sh` beside other jobs), over its
+  40 s guide, which makes gatesim and mutants slow. The crossing run sets it (about
+  809,000 cycles):
   checking every bucket for both kinds of age fault takes three steps of the ages,
   3 x 2^18 sequence numbers of real progress at one a cycle.
 * `make ci` passed in 1,957 s (32.6 minutes) on the landing of commit `0f2bcd3`, over its
