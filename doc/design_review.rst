@@ -27,7 +27,9 @@ refers to a deliberately broken model of ``make -C model broken``.
      - A forced scrub slot every 1,024 cycles caps the hot rate at 499.0 per kcycle.
      - M
      - The scrubber is replaced by a two-bit age per bucket in flip-flops.
-     - ``test=hot``, slice model property "lookup missed an earlier overlapping write".
+     - ``test=hot``, slice model property "lookup missed an earlier overlapping write",
+       ``test=crossing`` (in every bucket, an age that must reach 2 and one that must stay
+       there).
    * - R3
      - Slice taken from index bits 10:8 puts 256 consecutive granules on one slice.
      - M
@@ -228,4 +230,6 @@ refers to a deliberately broken model of ``make -C model broken``.
        makes a nine-cycle loop, 333 records per kcycle on one hot bucket.
      - M
      - The return buffer returns its credit locally, and the release is a separate strobe.
-     - Slice model rate check (fails on variant 1), ``test=hot``, ``test=release``.
+     - Slice model rate check (fails on variant 1), ``test=hot``, ``test=release``,
+       ``test=backpressure`` (the descriptors accepted for each slice behind a stalled
+       link, which count every credit and buffer on the way).

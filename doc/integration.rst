@@ -5,14 +5,18 @@ Integration notes
 ``wls_slice`` in two rows of four, with the top's own logic in a spine between the rows.
 The core clock ``core_clk`` runs at 943 ps (1.06 GHz) and the fabric clock ``ahb_clk`` at
 2.5 ns, asynchronous to it. Both levels passed their whole sign-off and their release
-runs on commit ``833a58e``, release 1.0.1, in one clean ``make signoff`` (slice run 9 and top
-run 8) and the two ``--release`` runs that followed it. The layout is release 1.0's. The
-ports and registers are described in the interface description, and the behaviour behind
-them in the specification.
+runs on commit ``8996ffb``, release 1.0.2, in one clean ``make signoff`` (slice run 10 and
+top run 9) and the two ``--release`` runs that followed it. The RTL and the layout are
+release 1.0.1's, and so are the final DEFs and GDS by checksum; release 1.0.2 changed the
+testbench. The ports and registers are described in the interface description, and the
+behaviour behind them in the specification.
 
 Each figure below names the run that produced it. All come from the clean
-``make signoff`` of commit ``833a58e``, its whole runs and its own checks, which gave the same
-figures as those of release 1.0 (commit ``6794a27``). A figure marked
+``make signoff`` of commit ``833a58e`` (release 1.0.1), its whole runs (slice run 9, top run
+8) and its own checks. The clean ``make signoff`` of commit ``8996ffb`` gave the same
+figures: its whole runs rewrote ``runs/signoff.csv`` unchanged and found the same drop,
+clock arrivals and power, and its own checks and audits printed the same lines
+(``runs/own_checks_8996ffb.txt``, ``runs/audits_8996ffb.txt``). A figure marked
 *estimate* rests on the SRAM's timing and power views, which exist for the typical corner
 only, or on the slices' Liberty views standing in for their netlists.
 
@@ -373,17 +377,20 @@ Open items
   reserved M7 track beside the east edge, which the chip's global router takes round the
   corner where the top's edge lies just past a gcell boundary. The abstract is not the
   cause. No route on the reserved M6 tracks over a slice was tried.
-* The testbench changed after release 1.0.1, and no release has been made on it yet:
-  every bucket now gets both age checks, the backpressure depth is checked for every
-  slice, and the checks hold when the engine's timing moves (``runs/testbench_1.0.2.rst``).
+* Reachable mutants outside the watermark, release tracker and completion unit survive
+  some of the mutation check's draws: turn mutants of the merge points, a swap of the two
+  slices of each column by the sequencer's hash, state constants of the AHB slave,
+  inverted clocks at clock gates and reset-synchronizer mutants
+  (``runs/testbench_1.0.2.rst``).
 * The watermark is larger than its function needs, with 8.3 synthesized cells a flip-flop
   against 4.3 in the head stages. A rewrite that orders by the sign of the difference would
   save an estimated 3,000 cells. It is not made, and the RTL stays as frozen.
-* The testbench's runs take 58 s together, over the sign-off command's 40 s guide, which
+* The testbench's runs take 58 s together (on an otherwise idle machine), over the sign-off
+  command's 40 s guide, which
   makes the gate-level and mutant checks slow. The crossing run alone is about 809,000
   cycles, since both age checks in every bucket need three steps of the ages.
-* ``make ci`` passed in 32.6 minutes on the landing of commit ``0f2bcd3``, over its
-  20-minute aim, and has not been timed with the new testbench.
+* ``make ci`` took 37.4 minutes on a clean clone of commit ``8996ffb``, over its 20-minute
+  aim, bound by the top's mutation check.
 * The protocol models' progress check runs at one slice and one epoch only.
 
 Hand-off views

@@ -820,6 +820,13 @@ The rates and the uncontended latency do not change, since six credits still cov
 credit loop at one operation every two cycles, but the backpressure depth falls by two,
 and ``test=backpressure`` checks that depth for every slice.
 
+The bench does not check how the records of different slices interleave on their way to
+the sealer. A record's arrival at a merge point moves with the engine's timing, which this
+specification leaves free, so the scoreboard accepts every interleaving that keeps each
+slice's own records in order. A change of the merge points' turn order, or of which slice
+of a column a hash value picks, therefore passes the bench, though by reading the
+RTL a port could show it under a stalled link; the mutation draws at seeds 3 to 6 met both kinds.
+
 Some mutants cannot reach a port under any input. Those that the whole runs and the
 review draws of the mutation check met are these:
 

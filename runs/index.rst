@@ -47,6 +47,10 @@ slice sign-off, run 9      slice     signed   0 (+27.1) 0        +9.0      0    
 top sign-off, run 8        top       signed   0 (+46.3) 0        +9.4      --    0         6,889
 slice release run 1.0.1    slice     release  0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
 top release run 1.0.1      top       release  0 (+46.3) 0        +9.4      --    0         6,889
+slice sign-off, run 10     slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+top sign-off, run 9        top       signed   0 (+46.3) 0        +9.4      --    0         6,889
+slice release run 1.0.2    slice     release  0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+top release run 1.0.2      top       release  0 (+46.3) 0        +9.4      --    0         6,889
 ========================== ========= ======== ========= ======== ========= ===== ========= ==========================
 
 Records:
@@ -78,3 +82,8 @@ Records:
   age checks in every bucket, the backpressure depth, the runs with the engine's timing
   moved, the mutation draws at further seeds, the models' progress check and the bench's
   time.
+* Release 1.0.2, all on commit ``8996ffb``: the excerpts ``wls_slice_signoff_run10.txt``,
+  ``wls_top_signoff_run9.txt``, ``wls_slice_release_8996ffb.txt``,
+  ``wls_top_release_8996ffb.txt``, ``own_checks_8996ffb.txt``, ``audits_8996ffb.txt`` and
+  ``make_signoff_8996ffb.txt`` from its clean ``make signoff`` and release runs;
+  ``handoff_manifest_8996ffb.txt``, the hand-off views of the release.

@@ -219,8 +219,20 @@ whole run 8 of the same draw, so the 27 of 30 here understates that draw; run 8 
 
 Seed 4's new draw 32 inverts bit 0 of the slice that the sequencer's hash picks, which
 swaps the two slices of every column. It survives: every key still goes to one slice,
-and the two slices of a column have the same depth and latency. Whether a port can
-show it was not settled.
+and the two slices of a column have the same depth and latency. By reading the
+specification (Return chain and release) and the RTL, a port could show it only through the
+merge point's turn order, which serves slice 2c before slice 2c + 1: with the swap, the
+records of one column interleave differently on the way to the sealer, and so do the
+segments they are packed into. The scoreboard accepts every interleaving of different
+slices' records that keeps each slice's own in order, because the arrival of a record at a
+merge point moves with the engine's timing, which the specification leaves free. No test
+checks the turn order; the turn mutants of the merge points survive for the same reason.
+
+The top's whole run 9 in the clean ``make signoff`` of release 1.0.2 (commit ``8996ffb``)
+drew the default seed again with the machine's memory to itself: 29 of 30 (mutant 9
+proved equivalent, 22 set aside by rule, survivor 19 the reset of a head stage's
+register) and 20 of 20 in control logic, control mutant 107 caught. The slice's whole run
+10 drew 30 of 30 and 18 of 20, as run 9.
 
 
 Progress check of the protocol models
@@ -276,19 +288,37 @@ new search for records it cannot predict costs about 4 s of the crossing run, si
 builds its candidate lists for each of the run's 807,000 single-record segments too. The
 bench of release 1.0.1 took 52 s in the top's whole run 8.
 
-``make ci`` was not timed on a clean clone with this testbench. The last figure is the
-landing of commit ``0f2bcd3``: ``make ci`` passed in 1,957 s (32.6 minutes), over its
-20-minute aim, bound by the function checks of the two levels, which build the bench and
-repeat its runs for coverage and for each mutant.
+``make ci`` ran through ``.ci/run`` on a clean clone of commit ``8996ffb`` (the testbench of
+``d0d4044``), with an empty HOME, ``build/`` linked to an empty folder and the machine
+otherwise idle. It passed its 8 steps in 2,246 s (37.4 minutes), over its 20-minute aim::
+
+   === ci-signoff-slice (1335 s)
+   === ci-signoff-top (2246 s)
+   === ci-slice-flow (22 s)
+   === ci-early-slice (62 s)
+   === ci-top-synth (23 s)
+   === ci-early-top (55 s)
+   === xcheck-slice (1 s)
+   === scan-slice (4 s)
+
+The top's function check sets the figure: its bench passed at 707 s (the bench's build and
+one pass of its runs, which took 59 s), its coverage at 729 s, and its mutation check,
+which repeats the runs for each of its 50 mutants, took the remaining 1,515 s. The
+landing of the same commit passed in 2,145 s. The last figure before this testbench was
+1,957 s, on the landing of commit ``0f2bcd3``.
+
+Release
+-------
+
+Release 1.0.2 was made on commit ``8996ffb``, with this testbench unchanged since
+``d0d4044`` (the release note). runs/signoff.csv is unchanged by it.
 
 Not done
 --------
 
-* Release 1.0.2 (a clean ``make signoff``, both ``--release`` runs and ``make handoff``
-  on one commit) was not made. runs/signoff.csv is unchanged.
 * The mutation draw at seed 5 was not repeated with the new bench (stopped to free
   memory for the others). Its draw placed no survivor in the watermark, tracker or
   completion unit.
-* The turn mutants of the merge points, the AHB slave's wait-state mutant, the inverted
-  gate clocks and the reset-synchronizer mutants above were not analysed or answered
-  with a test.
+* The turn mutants of the merge points, seed 4's draw 32, the AHB slave's wait-state and
+  read-data constants, the inverted gate clocks and the reset-synchronizer mutants above
+  were not answered with a test.

@@ -10,36 +10,37 @@ SRAMs.
 
 ![Routed top: eight slices around the central spine](doc/images/wls_top_routed.png)
 
-## Release 1.0.1
+## Release 1.0.2
 
-Release 1.0.1 is commit `833a58e`. Both levels are **signed off**, and `signoff/pending` is
-empty. Every run below was made on a clean checkout of that commit, with build/ linked to
-an empty folder and the threads pinned:
+Release 1.0.2 is commit `8996ffb`. Both levels are **signed off**, and `signoff/pending` is
+empty. Its RTL, constraints and layout are release 1.0.1's (the final DEFs and both GDS
+have release 1.0.1's checksums); its testbench is the one that the next changes of the RTL
+must pass unchanged (`runs/testbench_1.0.2.rst`). Every run below was made on a clean
+checkout of that commit, with build/ linked to an empty folder and the threads pinned:
 
 * `make signoff` rebuilt both levels from their sources, ran both whole sign-off runs, every
   own check, both audits on their broken copies and the hand-off views, and printed
-  "every level and check passed" after 98 minutes. The slice's whole run ends
-  SIGNOFF PASS with 29 checks passed, the top's SIGNOFF PASS with 30; both now include
-  the `rebuilt` check of the committed views.
+  "every level and check passed" after 115 minutes. The slice's whole run (run 10) ends
+  SIGNOFF PASS with 28 checks passed, the top's (run 9) SIGNOFF PASS with 29. In both the
+  lock check was not applicable, because the locked limits that it compares against were
+  not beside the checkout; both release runs below compared them and passed. Both whole runs rewrote `runs/signoff.csv` unchanged.
 * `signoff run signoff/wls_slice.toml --release` and `signoff run signoff/wls_top.toml
   --release` then ended SIGNOFF PASS, the slice's with 30 checks passed and the
-  top's with 31, the record check among them; nothing was open.
-* `make handoff` ran last. Its manifest is in `runs/handoff_manifest_833a58e.txt`. Both GDS are
-  written without time stamps, and a rebuild gives the same checksums (slice `668dac62`,
-  top `c6de8181`).
+  top's with 31, the lock and record checks among them; nothing was open.
+* `make handoff` ran last. Its manifest is in `runs/handoff_manifest_8996ffb.txt`. Both GDS
+  have the checksums of release 1.0.1 (slice `668dac62`, top `c6de8181`).
 
-The layout is release 1.0's: the final DEFs of both levels have the checksums of the
-release 1.0 build. The commit after `833a58e` holds only the records that name it. The release
-note is [doc/release_1.0.1.rst](doc/release_1.0.1.rst); release 1.0's is
-[doc/release_1.0.rst](doc/release_1.0.rst).
+The commit after `8996ffb` holds only the records that name it. The release note is
+[doc/release_1.0.2.rst](doc/release_1.0.2.rst); those of the releases before it are
+[doc/release_1.0.1.rst](doc/release_1.0.1.rst) and [doc/release_1.0.rst](doc/release_1.0.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +46.3 ps; flat hierarchy +21.9 ps | slice run 9; top run 8; `make hier-timing` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +46.3 ps; flat hierarchy +21.9 ps | slice run 10; top run 9; `make hier-timing` |
 | Hold at FF | slack >= 0 | slice +9.0 ps; top +9.4 ps; flat hierarchy +9.0 ps | same runs |
-| Fabric clock | 2.5 ns | met | top run 8 |
+| Fabric clock | 2.5 ns | met | top run 9 |
 | Spread rate | >= 995 per 1,000 cycles | 1000.0 | bench `test=workload_spread` |
 | Hot-bucket rate | >= 499.5 per 1,000 cycles | 500.0 | bench `test=hot` |
 | Result latency | <= 14 cycles | 13 | bench `test=latency` |
@@ -48,16 +49,18 @@ note is [doc/release_1.0.1.rst](doc/release_1.0.1.rst); release 1.0's is
 | SLVT share per level | <= 35% | 0% at both levels (no SLVT cell is used) | `make level-checks` |
 | Slice utilization (plan's definition) | 52% | 51.77% routed | `make level-checks` |
 | Outline | near 2:1, channels <= 12 um | 525.312 x 273.780 um (1.92:1, 143,820 um2), channels 10.044 um, slice pins on the spine edge only | `make level-checks`; goals in both runs |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.31% (VDD) and 0.36% (VSS); top 1.80% and 1.94%; the own analysis of the top reads 0.80% and 0.89% | slice run 9; top run 8; `make top-ir` |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.31% (VDD) and 0.36% (VSS); top 1.80% and 1.94%; the own analysis of the top reads 0.80% and 0.89% | slice run 10; top run 9; `make top-ir` |
 | Size | about 216,000 placed cells | 8 x 19,812 (slice) + 44,381 (top) = 202,877 without taps and fill; the top's split by unit is in the specification, section Size | `make level-checks`, `make top-units` |
-| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 19 of 20. Survivor 19, the reset of a head stage's register, reaches no output (specification, section Verification); control survivor 107, an age step of slice 0 that writes 0, survived release 1.0.1's testbench and is caught by that of commit `d0d4044` (top's default draw 20 of 20 in control logic, `runs/testbench_1.0.2.rst`). Review draws with seeds 1 and 2: slice 28 of 30 at both, top 29 and 28 of 30 (`runs/review_draws_1.0.1.rst`) | slice run 9; top run 8; `--only mutants` at `d0d4044` |
-| Power at the bench's workload (TT) | none | slice 23.1 mW each; top 199.7 mW with the eight slices | slice run 9; top run 8 |
+| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Survivor 19 of the top, the reset of a head stage's register, reaches no output (specification, section Verification). Further draws with the release's testbench: top seeds 2, 3, 4 and 6 at 28, 26, 26 and 27 of 30 (`runs/testbench_1.0.2.rst`); review draws of release 1.0.1 in `runs/review_draws_1.0.1.rst` | slice run 10; top run 9; `--only mutants` at `d0d4044` |
+| Power at the bench's workload (TT) | none | slice 23.1 mW each; top 199.7 mW with the eight slices | slice run 10; top run 9 |
 | Router markers at the end of the top's detailed route | none | 0 | top route stage, `runs/top_pin_access.rst` |
-| Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets; `runs/audits_833a58e.txt` |
+| Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets; `runs/audits_8996ffb.txt` |
 
-The run excerpts are `runs/wls_slice_signoff_run9.txt`, `runs/wls_top_signoff_run8.txt`,
-`runs/wls_slice_release_833a58e.txt`, `runs/wls_top_release_833a58e.txt`,
-`runs/own_checks_833a58e.txt`, `runs/audits_833a58e.txt` and `runs/make_signoff_833a58e.txt`.
+The run excerpts are `runs/wls_slice_signoff_run10.txt`, `runs/wls_top_signoff_run9.txt`,
+`runs/wls_slice_release_8996ffb.txt`, `runs/wls_top_release_8996ffb.txt`,
+`runs/own_checks_8996ffb.txt`, `runs/audits_8996ffb.txt` and `runs/make_signoff_8996ffb.txt`.
+Every figure in the table equals release 1.0.1's but the top's mutants caught in control
+logic, 20 of 20 where run 8 caught 19.
 
 ## Hand-off
 
@@ -129,6 +132,14 @@ Closed:
   slice and one epoch.
 * The backpressure depth, the descriptors accepted for one slice behind a stalled link,
   is given in the specification and checked exactly for every slice.
+* The testbench of release 1.0.2 (commit `d0d4044`, `runs/testbench_1.0.2.rst`), which the
+  next changes of the RTL are to pass unchanged: both age checks in every bucket, the
+  backpressure depth, a waiting completion above 0xF0000, and a scoreboard that passes
+  copies of the RTL whose watermark reaches the slices one or two cycles later or whose
+  sealer has one more output stage. The three age mutants that survived release 1.0.1's
+  testbench and the credit-depth mutant are caught. Every mutant that the top's draws at
+  seeds 3 to 6 placed in the watermark, the release tracker or the completion unit is
+  caught or listed with its reason in the specification, section Verification.
 
 Open, and weaknesses:
 
@@ -138,33 +149,32 @@ Open, and weaknesses:
   the abstract: the detour appears only where the top's east edge lies a few tens of
   nanometres past a gcell boundary, and moving the top by one 0.192 um step routes the
   net straight. This stays a listed miss (`runs/chip_trial.rst`).
-* The testbench changed after release 1.0.1 (commit `d0d4044`, `runs/testbench_1.0.2.rst`):
-  both age checks in every bucket, the backpressure depth of every slice, and checks that
-  hold when the engine's timing moves. Release 1.0.2 on that testbench, with a clean
-  `make signoff`, both `--release` runs and `make handoff`, has not been made, so the
-  signed-off figures above are still release 1.0.1's.
-* With that testbench the top's mutation check catches the three age mutants that
-  survived release 1.0.1's (control 107 of the default draw, 27 and 98 of seed 2) and the
-  completion mutant of seed 4, and every draw repeated (the default, seeds 2, 3, 4 and 6) passes its bars. Seed 4's
-  draw still leaves three turn mutants of the merge points and a swap of the two slices
-  of every column by the sequencer's hash unanswered, and the reasons given for the
-  survivors that no port can show rest on reading the RTL (`runs/testbench_1.0.2.rst`).
+* Reachable survivors outside the watermark, tracker and completion unit are not answered
+  with a test (`runs/testbench_1.0.2.rst`): turn mutants of the merge points (seeds 3 to 6),
+  seed 4's draw 32, which swaps the two slices of every column by a bit of the sequencer's
+  hash, two state constants of the AHB slave, inverted clocks at clock gates, and mutants
+  of the reset synchronizers. By reading the RTL, the turn mutants and the slice swap change
+  only how the records of different slices interleave at the merge points, and the
+  scoreboard accepts every interleaving that keeps each slice's own records in order. The
+  seed-5 draw was not repeated with this testbench. The reasons given for the survivors
+  that no port can show rest on reading the RTL.
 * DRC review draws covered 85 of the slice's 120 windows and 557 of the top's
   1,484; the rest were not drawn (`runs/review_draws_1.0.1.rst`).
 * The watermark is larger than its function needs (8.3 synthesized cells a flip-flop,
   against 4.3 in the head stages). A rewrite that orders by the sign of the difference
   would save an estimated 3,000 cells; it is not made, and the RTL stays as frozen.
 * The bench's runs take 58 s together by the sign-off command's bench check on a clean
-  clone of commit `11a7269` (71.5 s by `tests/run_bench.sh` beside other jobs), over its
-  40 s guide, which makes gatesim and mutants slow. The crossing run sets it (about
-  809,000 cycles):
+  clone of commit `11a7269` with the machine otherwise idle, and 68 s in top run 9 beside
+  that run's other checks (52 s in release 1.0.1's top run 8), over the 40 s guide, which
+  makes gatesim and mutants slow. The crossing run sets it (about 809,000 cycles):
   checking every bucket for both kinds of age fault takes three steps of the ages,
   3 x 2^18 sequence numbers of real progress at one a cycle.
-* `make ci` passed in 1,957 s (32.6 minutes) on the landing of commit `0f2bcd3`, over its
-  20-minute aim. Its longest steps are the function checks of the two levels, each of
-  which builds the bench and runs every run once for the bench and coverage and again for
-  each of the 50 mutants; the longer crossing run adds to both. It has not been timed on
-  the new testbench.
+* `make ci` took 2,246 s (37.4 minutes) through `.ci/run` on a clean clone of commit
+  `8996ffb` with an empty HOME and the machine otherwise idle, over its 20-minute aim (the
+  landing of the same commit passed in 2,145 s). The top's function check sets it: its
+  bench built and ran by 707 s, its coverage by 729 s, and its mutation check, which
+  repeats the bench's runs for each of 50 mutants, took the remaining 1,515 s. The slice's
+  ended at 1,335 s; every other step took about a minute.
 * The progress check of the protocol models (every stamped write completes, no deadlock)
   runs at one slice and one epoch without resets; at two slices its proof does not end
   within the models' five-minute limit.
@@ -204,6 +214,6 @@ Build outputs go to `build/`.
 * `doc/spec.rst`: the specification, with floorplan, clocking and the derived sizes.
 * `doc/interface.rst`: ports, formats and registers.
 * `doc/integration.rst`: integration notes for the chip around the block.
-* `doc/release_1.0.1.rst` and `doc/release_1.0.rst`: the release notes.
+* `doc/release_1.0.2.rst`, `doc/release_1.0.1.rst` and `doc/release_1.0.rst`: the release notes.
 * `doc/design_review.rst`: the plan review's findings and what covers each.
 * `runs/index.rst`: the run table and the run records.
