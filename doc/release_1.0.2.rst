@@ -103,7 +103,6 @@ Open items
   inverted clocks at clock gates and reset-synchronizer mutants. The bench accepts every
   interleaving of different slices' records, since their arrival at the merge points
   moves with the engine's timing (specification, section Verification).
-* The mutation draw at seed 5 was not repeated with this testbench.
 * The bench's runs take longer together than the sign-off command's 40 s guide, as above.
 * ``make ci`` took 2,246 s (37.4 minutes) on a clean clone of this commit, over its
   20-minute aim. The top's mutation check, which repeats the bench's runs for each of 50

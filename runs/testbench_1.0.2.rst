@@ -307,6 +307,19 @@ which repeats the runs for each of its 50 mutants, took the remaining 1,515 s. T
 landing of the same commit passed in 2,145 s. The last figure before this testbench was
 1,957 s, on the landing of commit ``0f2bcd3``.
 
+Seed 5 with the new testbench
+-----------------------------
+
+The draw at seed 5 ran again with the testbench of release 1.0.2, on the machine alone
+(``signoff run signoff/wls_top.toml --only mutants --seed 5 -j 8 --out
+build/draws/top_mut_s5_102``, 1,376 s): 27 of 30 and 19 of 20 in control logic, as with
+release 1.0.1's bench, with mutant 14 and control mutant 100 set aside by rule. The five
+mutants that it places in the watermark, tracker and completion unit are caught as
+before (10 by ``test=registers``, 17 hung, 21, 96 and 103 by ``test=latency``). Its
+survivors are those listed above for seed 5: the inverted clock at a slice's update gate
+(4), a bit of the unreleased list's write index in one entry's gate (6), the test-mode
+select of the reset synchronizer (24) and a turn of merge point 3 (control 94).
+
 Release
 -------
 
@@ -316,9 +329,6 @@ Release 1.0.2 was made on commit ``8996ffb``, with this testbench unchanged sinc
 Not done
 --------
 
-* The mutation draw at seed 5 was not repeated with the new bench (stopped to free
-  memory for the others). Its draw placed no survivor in the watermark, tracker or
-  completion unit.
 * The turn mutants of the merge points, seed 4's draw 32, the AHB slave's wait-state and
   read-data constants, the inverted gate clocks and the reset-synchronizer mutants above
   were not answered with a test.

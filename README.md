@@ -51,7 +51,7 @@ The commit after `8996ffb` holds only the records that name it. The release note
 | Outline | near 2:1, channels <= 12 um | 525.312 x 273.780 um (1.92:1, 143,820 um2), channels 10.044 um, slice pins on the spine edge only | `make level-checks`; goals in both runs |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.31% (VDD) and 0.36% (VSS); top 1.80% and 1.94%; the own analysis of the top reads 0.80% and 0.89% | slice run 10; top run 9; `make top-ir` |
 | Size | about 216,000 placed cells | 8 x 19,812 (slice) + 44,381 (top) = 202,877 without taps and fill; the top's split by unit is in the specification, section Size | `make level-checks`, `make top-units` |
-| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Survivor 19 of the top, the reset of a head stage's register, reaches no output (specification, section Verification). Further draws with the release's testbench: top seeds 2, 3, 4 and 6 at 28, 26, 26 and 27 of 30 (`runs/testbench_1.0.2.rst`); review draws of release 1.0.1 in `runs/review_draws_1.0.1.rst` | slice run 10; top run 9; `--only mutants` at `d0d4044` |
+| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Survivor 19 of the top, the reset of a head stage's register, reaches no output (specification, section Verification). Further draws with the release's testbench: top seeds 2 to 6 at 28, 26, 26, 27 and 27 of 30 (`runs/testbench_1.0.2.rst`); review draws of release 1.0.1 in `runs/review_draws_1.0.1.rst` | slice run 10; top run 9; `--only mutants` at `d0d4044` |
 | Power at the bench's workload (TT) | none | slice 23.1 mW each; top 199.7 mW with the eight slices | slice run 10; top run 9 |
 | Router markers at the end of the top's detailed route | none | 0 | top route stage, `runs/top_pin_access.rst` |
 | Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets; `runs/audits_8996ffb.txt` |
@@ -156,8 +156,8 @@ Open, and weaknesses:
   of the reset synchronizers. By reading the RTL, the turn mutants and the slice swap change
   only how the records of different slices interleave at the merge points, and the
   scoreboard accepts every interleaving that keeps each slice's own records in order. The
-  seed-5 draw was not repeated with this testbench. The reasons given for the survivors
-  that no port can show rest on reading the RTL.
+  seed-5 draw, repeated with this testbench, leaves the same survivors as before. The
+  reasons given for the survivors that no port can show rest on reading the RTL.
 * DRC review draws covered 85 of the slice's 120 windows and 557 of the top's
   1,484; the rest were not drawn (`runs/review_draws_1.0.1.rst`).
 * The watermark is larger than its function needs (8.3 synthesized cells a flip-flop,
