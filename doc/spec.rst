@@ -256,7 +256,7 @@ Watermark and completions
 -------------------------
 
 The watermark is the lowest sequence number not yet acknowledged. The tracker takes a
-minimum, relative to the current watermark, over three kinds of input:
+minimum over three kinds of input:
 
 * the lowest sequence number of every open segment (filling, waiting or sent);
 * the slice heads, reduced along the spine column by column into one head;
@@ -270,14 +270,75 @@ record only after it is counted in an open segment's lowest. The segment covers 
 the good acknowledgment. When nothing is pending the floor is the next sequence number,
 so an idle engine completes its last write.
 
-The minimum is pipelined over five stages and the watermark register, so an input
-reaches the watermark six cycles after it is sampled. The filling segment's lowest is
-kept in the sealer and enters the minimum directly; it is copied into the table in the
-cycle the segment seals. A snapshot of its inputs is still a lower bound when the
+All inputs are sampled in the same cycle, because coverage passes between them. A record
+enters the filling segment's lowest in the cycle it is taken, several cycles before its
+release strobe clears it from the slice head, and a segment's lowest moves into the table
+at the same edge that it seals. The filling segment's lowest is kept in the sealer and
+enters the minimum directly. A snapshot of the inputs is still a lower bound when the
 pipeline delivers it, because the set of unacknowledged sequence numbers only loses
-members, apart from new ones above every input. The watermark never decreases: a
-candidate behind it is ignored. It reaches the slices and the completion unit through
-registers on the spine. A late watermark only frees entries later.
+members, apart from new ones above every input.
+
+Ordering
+~~~~~~~~
+
+Sequence numbers are 20 bits and wrap, so the minimum orders them by the sign of their
+difference, as the head chain does: *a* is older than *b* when bit 19 of *a* - *b*
+(modulo 2^20) is set. Equal values are neither older than the other. This order is exact
+for any set of values that lie within 2^19 of each other. The inputs lie in a much
+narrower window:
+
+   Every valid input lies at or above the watermark, and less than 2^17 above it.
+
+The lower edge holds because each input is an unacknowledged sequence number, or the next
+one, and the watermark is the minimum of an earlier snapshot, whose inputs covered every
+such number. The upper edge holds because the sequencer stamps no number 2^16 or more
+above the oldest one not yet completed, which is at or below the watermark, and the head
+chain and the spine add only a few cycles. For example, with the watermark at 0xFFF80 a
+segment whose lowest is 0x00010 is 0x90 above it and orders after a head at 0xFFFA0. The
+RTL asserts the window on every input in every cycle outside reset and base loads, and
+the testbench's runs exercise it.
+
+Each partial minimum of the segment table carries a valid bit, which is the OR of its
+inputs' valid bits. A valid value always wins over an empty one, and between two valid
+values the older wins. The floor is always valid, so the minimum of the head and the floor,
+and everything that follows it, is valid. An empty table, with no filling segment and no
+valid head, gives the floor.
+
+Stages
+~~~~~~
+
+The minimum is pipelined over five stages and the watermark register, so an input reaches
+the watermark six cycles after it is sampled:
+
+===== ====================================================================================
+Stage Work
+===== ====================================================================================
+1     samples every input; the 32 table entries are reduced to 16 pairs, and the head
+      and the floor to one edge value
+2     pairs to four quarters (two levels); the filling segment joins the edge value
+3     quarters to two halves; edge value carried
+4     halves to the whole table; edge value carried
+5     candidate, the older of the table and the edge value
+WM    the watermark takes the candidate unless the candidate is older than it
+===== ====================================================================================
+
+The watermark never decreases: a candidate older than the watermark is ignored. A valid
+bit for each stage is cleared by reset and by a sequence base load, so the candidates of
+the five cycles after either are ignored, and the watermark holds the base (or 0 after
+reset) until the first snapshot taken after it arrives. The data registers of the stages
+have no reset. The watermark reaches the slices and the completion unit through
+registers on the spine. A late watermark only frees entries later, and the testbench
+leaves its delay free up to the 256 cycles by which it treats an entry that the
+watermark has just passed as either live or dead.
+
+The frozen watermark of release 1.0.2 took each input as an offset from a copy of the
+watermark and added the copy back to the least offset. Inside the window above, both give
+the same watermark in every cycle, with the same six-cycle delay. A cycle-by-cycle
+comparison of the two units (``make watermark-compare``) shows this over random inputs in
+the window, with the 2^20 wrap, an empty table, base loads and ties among them.
+
+Completions
+~~~~~~~~~~~
 
 Each advance of the watermark from w0 to w1, as seen at the west end, produces a
 completion of w0 to w1 - 1. The completion unit shows one completion on the host port and
