@@ -1,8 +1,13 @@
 // Release watermark. The lowest sequence number of the filling segment and of every sealed
-// one, the head chain and the dispatch floor are taken as offsets from the current
-// watermark and reduced to their minimum over five register stages; the watermark then
-// moves up to that candidate, never down. A sequence base load sets it directly and
-// empties the pipeline.
+// one, the head chain and the dispatch floor are reduced to their minimum over five
+// register stages, and the watermark then moves up to that candidate, never down. A
+// sequence base load sets it directly and empties the pipeline.
+//
+// Values are ordered by the sign of their 20-bit difference, as in the head chain, and a
+// valid bit travels with each partial minimum of the table. The sign is exact because every
+// valid input lies at or above the watermark and less than 2^17 above it (the sequencer's
+// window of 2^16 plus the lag of the head chain), well inside the 2^19 that it resolves.
+// The floor is always valid, so the edge side of the tree needs no valid bit.
 //
 // A candidate that is a few cycles old is still a safe lower bound, and the depth of the
 // pipeline only decides how late the watermark moves. Each sequence number that is
@@ -12,14 +17,6 @@
 // them: a record enters the filling segment's lowest in the cycle it is taken, several
 // cycles before its release strobe clears it from the slice head, and a segment's lowest
 // moves into the table at the same edge that it seals.
-//
-// The offsets are taken against registered copies of the watermark, one cycle old, to keep
-// the fanout of wm_seq off the first stage. The watermark never decreases, so every input
-// that is still unacknowledged lies at or above the copy as well as the watermark, and the
-// 2^16 window keeps it far less than 2^19 above either. The offsets from the copy therefore
-// order those inputs as offsets from the watermark would, and the copy plus the least offset
-// gives back the least input. An input that the watermark passed in the last cycle can now
-// win, but its candidate is behind and is dropped, which only delays the advance.
 module wls_watermark (
   input  logic              core_clk,
   input  logic              rst_n,
@@ -37,97 +34,104 @@ module wls_watermark (
   output logic [19:0]       wm_seq
 );
 
-  function automatic logic [19:0] lesser(input logic [19:0] a, input logic [19:0] b);
-    return (a < b) ? a : b;
+  // a older than b: the sign of a - b, from the top bits and the borrow of the low 19
+  function automatic logic older(input logic [19:0] a, input logic [19:0] b);
+    return (a[19] ^ b[19]) ^ (a[18:0] < b[18:0]);
   endfunction
 
-  // three compares side by side
-  function automatic logic [19:0] least(input logic [19:0] a, input logic [19:0] b,
-                                        input logic [19:0] c);
-    return (a <= b && a <= c) ? a : lesser(b, c);
+  // b replaces a when b is valid and a is empty or younger
+  function automatic logic take_second(input logic a_valid, input logic [19:0] a,
+                                       input logic b_valid, input logic [19:0] b);
+    return b_valid && (!a_valid || older(b, a));
   endfunction
-
-  // Watermark copies, one per quarter of the table and one for the other inputs
-  logic [3:0][19:0] quarter_base;
-  logic [19:0]      edge_base;
-
-  always_ff @(posedge core_clk) begin
-    for (int q = 0; q < 4; q++) begin
-      quarter_base[q] <= base_load ? base_seq : wm_seq;
-    end
-    edge_base <= base_load ? base_seq : wm_seq;
-  end
-
-  // Offsets from the copies; an empty input reads as the farthest offset
-  logic [31:0][19:0] entry_offset;
-  logic [19:0]       filling_offset;
-  logic [19:0]       head_offset;
-  logic [19:0]       floor_offset;
-
-  for (genvar i = 0; i < 32; i++) begin : g_offset
-    assign entry_offset[i] = sealed_entries[i] ? lowest_seq[i] - quarter_base[i / 8] : 20'hFFFFF;
-  end
-
-  assign filling_offset = filling ? filling_lowest - edge_base : 20'hFFFFF;
-  assign head_offset    = head_valid ? head_seq - edge_base : 20'hFFFFF;
-  assign floor_offset   = floor_seq - edge_base;
 
   // Snapshot and pairs
-  logic [15:0][19:0] pair_minimum;
+  logic [15:0]       pair_valid;
+  logic [15:0][19:0] pair_seq;
+  logic              filling_first_valid;
   logic [19:0]       filling_first;
   logic [19:0]       edge_first;
-  logic [19:0]       first_base;
 
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 16; p++) begin
-      pair_minimum[p] <= lesser(entry_offset[2 * p], entry_offset[2 * p + 1]);
+      pair_valid[p] <= sealed_entries[2 * p] || sealed_entries[2 * p + 1];
+      if (take_second(sealed_entries[2 * p], lowest_seq[2 * p],
+                      sealed_entries[2 * p + 1], lowest_seq[2 * p + 1])) begin
+        pair_seq[p] <= lowest_seq[2 * p + 1];
+      end else begin
+        pair_seq[p] <= lowest_seq[2 * p];
+      end
     end
-    filling_first <= filling_offset;
-    edge_first    <= lesser(head_offset, floor_offset);
-    first_base    <= edge_base;
+    filling_first_valid <= filling;
+    filling_first       <= filling_lowest;
+    edge_first          <= (head_valid && older(head_seq, floor_seq)) ? head_seq : floor_seq;
   end
 
-  // Quarters of the table
-  logic [3:0][19:0] quarter_minimum;
+  // Quarters of the table, from groups of four entries
+  logic [7:0]       group_valid;
+  logic [7:0][19:0] group_seq;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_valid[g] = pair_valid[2 * g] || pair_valid[2 * g + 1];
+      if (take_second(pair_valid[2 * g], pair_seq[2 * g], pair_valid[2 * g + 1], pair_seq[2 * g + 1])) begin
+        group_seq[g] = pair_seq[2 * g + 1];
+      end else begin
+        group_seq[g] = pair_seq[2 * g];
+      end
+    end
+  end
+
+  logic [3:0]       quarter_valid;
+  logic [3:0][19:0] quarter_seq;
   logic [19:0]      edge_second;
-  logic [19:0]      second_base;
 
   always_ff @(posedge core_clk) begin
     for (int q = 0; q < 4; q++) begin
-      quarter_minimum[q] <= lesser(lesser(pair_minimum[4 * q], pair_minimum[4 * q + 1]),
-                                   lesser(pair_minimum[4 * q + 2], pair_minimum[4 * q + 3]));
+      quarter_valid[q] <= group_valid[2 * q] || group_valid[2 * q + 1];
+      if (take_second(group_valid[2 * q], group_seq[2 * q], group_valid[2 * q + 1], group_seq[2 * q + 1])) begin
+        quarter_seq[q] <= group_seq[2 * q + 1];
+      end else begin
+        quarter_seq[q] <= group_seq[2 * q];
+      end
     end
-    edge_second <= lesser(filling_first, edge_first);
-    second_base <= first_base;
+    edge_second <= (filling_first_valid && older(filling_first, edge_first)) ? filling_first : edge_first;
   end
 
   // Halves of the table
-  logic [1:0][19:0] half_minimum;
+  logic [1:0]       half_valid;
+  logic [1:0][19:0] half_seq;
   logic [19:0]      edge_third;
-  logic [19:0]      third_base;
 
   always_ff @(posedge core_clk) begin
     for (int h = 0; h < 2; h++) begin
-      half_minimum[h] <= lesser(quarter_minimum[2 * h], quarter_minimum[2 * h + 1]);
+      half_valid[h] <= quarter_valid[2 * h] || quarter_valid[2 * h + 1];
+      if (take_second(quarter_valid[2 * h], quarter_seq[2 * h],
+                      quarter_valid[2 * h + 1], quarter_seq[2 * h + 1])) begin
+        half_seq[h] <= quarter_seq[2 * h + 1];
+      end else begin
+        half_seq[h] <= quarter_seq[2 * h];
+      end
     end
     edge_third <= edge_second;
-    third_base <= second_base;
   end
 
-  // Overall minimum
-  logic [19:0] minimum;
-  logic [19:0] fourth_base;
+  // Whole table
+  logic        table_valid;
+  logic [19:0] table_seq;
+  logic [19:0] edge_fourth;
 
   always_ff @(posedge core_clk) begin
-    minimum     <= least(half_minimum[0], half_minimum[1], edge_third);
-    fourth_base <= third_base;
+    table_valid <= half_valid[0] || half_valid[1];
+    table_seq   <= take_second(half_valid[0], half_seq[0], half_valid[1], half_seq[1]) ? half_seq[1] : half_seq[0];
+    edge_fourth <= edge_third;
   end
 
   // Candidate
   logic [19:0] candidate;
 
   always_ff @(posedge core_clk) begin
-    candidate <= fourth_base + minimum;
+    candidate <= (table_valid && older(table_seq, edge_fourth)) ? table_seq : edge_fourth;
   end
 
   // Stage valids, cleared by reset and by a base load
@@ -142,16 +146,12 @@ module wls_watermark (
   end
 
   // Watermark
-  logic behind;
-
-  assign behind = (20'(candidate - wm_seq) >= 20'h80000);
-
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       wm_seq <= '0;
     end else if (base_load) begin
       wm_seq <= base_seq;
-    end else if (stage_valid[4] && !behind) begin
+    end else if (stage_valid[4] && !older(candidate, wm_seq)) begin
       wm_seq <= candidate;
     end
   end
