@@ -19,6 +19,7 @@ include flow/top.mk
 include tests/checks.mk
 include flow/hier.mk
 include flow/handoff.mk
+include tests/watermark/watermark.mk
 
 .PHONY: help model ci ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice \
 	ci-top-synth ci-early-top
@@ -40,7 +41,7 @@ model:
 # they need no slice layout. A step that fails leaves the others running.
 CI_OUT := build/ci
 CI_STEPS := ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice ci-top-synth ci-early-top \
-	xcheck-slice scan-slice
+	xcheck-slice scan-slice watermark-compare watermark-compare-broken
 CI_JOBS := 4
 
 ci:
@@ -53,11 +54,13 @@ ci:
 	@passed=$$(grep -l pass $(CI_OUT)/*.verdict | wc -l); failed=$$(grep -L pass $(CI_OUT)/*.verdict | wc -l); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
 
-# Order inside the layout chain
+# Order inside the layout chain; the watermark comparison follows the top's synthesis
 ci-step-ci-early-slice: ci-step-scan-slice
 ci-step-scan-slice: ci-step-xcheck-slice
 ci-step-xcheck-slice: ci-step-ci-slice-flow
 ci-step-ci-early-top: ci-step-ci-top-synth
+ci-step-watermark-compare: ci-step-ci-top-synth
+ci-step-watermark-compare-broken: ci-step-watermark-compare
 
 ci-step-%:
 	@start=$$(date +%s); echo "=== $* started"; \

@@ -294,9 +294,10 @@ one, and the watermark is the minimum of an earlier snapshot, whose inputs cover
 such number. The upper edge holds because the sequencer stamps no number 2^16 or more
 above the oldest one not yet completed, which is at or below the watermark, and the head
 chain and the spine add only a few cycles. For example, with the watermark at 0xFFF80 a
-segment whose lowest is 0x00010 is 0x90 above it and orders after a head at 0xFFFA0. The
-RTL asserts the window on every input in every cycle outside reset and base loads, and
-the testbench's runs exercise it.
+segment whose lowest is 0x00010 is 0x90 above it and orders after a head at 0xFFFA0. A
+checker bound into the unit (``make watermark-window``) tests the window on every valid
+input in every cycle of the testbench's twelve runs, once a reset has acted and outside
+the cycle of a base load.
 
 Each partial minimum of the segment table carries a valid bit, which is the OR of its
 inputs' valid bits. A valid value always wins over an empty one, and between two valid
