@@ -20,6 +20,7 @@ include tests/checks.mk
 include flow/hier.mk
 include flow/handoff.mk
 include tests/watermark/watermark.mk
+include tests/tracker/tracker.mk
 
 .PHONY: help model ci ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice \
 	ci-top-synth ci-early-top
@@ -41,7 +42,7 @@ model:
 # they need no slice layout. A step that fails leaves the others running.
 CI_OUT := build/ci
 CI_STEPS := ci-signoff-slice ci-signoff-top ci-slice-flow ci-early-slice ci-top-synth ci-early-top \
-	xcheck-slice scan-slice watermark-compare watermark-compare-broken
+	xcheck-slice scan-slice watermark-compare watermark-compare-broken tracker-ack tracker-ack-broken
 CI_JOBS := 4
 
 ci:
@@ -54,13 +55,15 @@ ci:
 	@passed=$$(grep -l pass $(CI_OUT)/*.verdict | wc -l); failed=$$(grep -L pass $(CI_OUT)/*.verdict | wc -l); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
 
-# Order inside the layout chain; the watermark comparison follows the top's synthesis
+# Order inside the layout chain; the watermark and tracker checks follow the top's synthesis
 ci-step-ci-early-slice: ci-step-scan-slice
 ci-step-scan-slice: ci-step-xcheck-slice
 ci-step-xcheck-slice: ci-step-ci-slice-flow
 ci-step-ci-early-top: ci-step-ci-top-synth
 ci-step-watermark-compare: ci-step-ci-top-synth
 ci-step-watermark-compare-broken: ci-step-watermark-compare
+ci-step-tracker-ack: ci-step-watermark-compare-broken
+ci-step-tracker-ack-broken: ci-step-tracker-ack
 
 ci-step-%:
 	@start=$$(date +%s); echo "=== $* started"; \
