@@ -3,7 +3,9 @@ Design review
 
 Two reviews of the plan were made before design work. The first (rows R1 to R33) was an
 independent review of the plan against the statement of work, from those two documents
-alone. The second (rows S1 to S5) followed it. Each finding below has its failing case, its
+alone. The second (rows S1 to S5) followed it. A third (rows W1 to W5) reviewed the
+rewritten watermark of release 1.1, from the statement of work, the specification and the
+new RTL, before the top was laid out again. Each finding below has its failing case, its
 severity (H high, M medium, L low), the change made and the test or run that covers it. Bench runs are
 named by their plusarg. The model runs are those of ``make model``, and a variant number
 refers to a deliberately broken model of ``make -C model broken``.
@@ -233,3 +235,58 @@ refers to a deliberately broken model of ``make -C model broken``.
      - Slice model rate check (fails on variant 1), ``test=hot``, ``test=release``,
        ``test=backpressure`` (the descriptors accepted for each slice behind a stalled
        link, which count every credit and buffer on the way).
+   * - W1
+     - The window of the watermark's inputs, first asserted inside the RTL, was judged
+       from a random start before the reset reached the unit: ``test=index`` and
+       ``test=resets`` (both from a random start) stopped at time 0 with "filling segment
+       b4c92 outside the window of bbbfb".
+     - H
+     - The check left the RTL for a checker bound into the unit, which judges the inputs
+       only once a reset has acted.
+     - ``make watermark-window`` (the twelve runs pass, farthest input 0x082C0 above the
+       watermark), ``make watermark-window-broken`` (a window of 256 stops two runs), the
+       sign-off bench check (16 of 16).
+   * - W2
+     - An acknowledgment offered in the cycle in which its segment is transferred on the
+       link is taken as good by the tracker, which checks it a cycle later, when the
+       segment is sent. The interface description said it was dropped as early.
+     - M
+     - The RTL stays as signed off. The interface description now gives the RTL's
+       outcome, and an acknowledgment one cycle earlier is dropped as early.
+     - ``make tracker-ack`` (the tracker alone: acknowledgments one cycle before, in and
+       after the transfer cycle, and a negative one in it).
+   * - W3
+     - The specification derived the window's lower edge from every input being an
+       unacknowledged number. With SEAL_COUNT at 1 and an acknowledgment in the transfer
+       cycle, the segment is freed two cycles after its transfer and the slice's new head
+       reaches the tracker five cycles later, so the head reports an acknowledged number
+       for five cycles.
+     - L
+     - The argument is restated: every snapshot in that time still holds that number, so
+       the watermark cannot pass it. The window holds.
+     - ``make watermark-window``.
+   * - W4
+     - The specification called the ordering exact for values pairwise within 2^19 of
+       each other. 0x00000, 0x60000 and 0xC0000 are, and they order in a circle.
+     - L
+     - Restated as values in one interval shorter than 2^19.
+     - None needed; the inputs lie within 2^17.
+   * - W5
+     - The size of the top, the repair buffers and the mutant list in Verification still
+       described the frozen watermark, whose offsets are gone.
+     - L
+     - Updated from the new layout's ``make top-units`` and the new mutation draws.
+     - ``make top-units``, the draws in ``runs/watermark_1.1.rst``.
+
+The third review also worked these cases through the new and the frozen unit, cycle by
+cycle, and found them equal: the 2^20 wrap (watermark 0xFFF80, segments 0xFFFF0 and
+0x00010, head 0xFFFA0), an empty table with the head and the floor and with the floor
+alone, a base load with five snapshots in flight, ties between segments, the filling
+segment and the head, and the first five cycles after reset, in which the stage valid bits
+hold the watermark at 0. A step of the minimum above 2^18 cannot happen, since the floor
+lies at most 2^16 above the watermark. Outside the window the two units differ: with the
+watermark at 0x50000, the floor at 0x50010 and a segment at 0xD0020, the new unit holds and
+the frozen one moves to 0x50010. The window checker stops such a run. An input that the
+watermark has just passed makes the new unit wait a cycle where the frozen one advances;
+by W3 it cannot happen. The review measured the unit's worst path on the laid-out top at
++52.8 ps at SS, in the second stage, which has the tree's two-level compare.

@@ -259,8 +259,10 @@ A record reaches the sealer in the cycle in      A segment that reaches its coun
 which SEAL_COUNT is written                      by the old value in that cycle and by
                                                  the new one from the next
 A seal and a record in the same cycle            The record goes to the next segment
-An acknowledgment in the cycle its segment is    The segment is not yet sent, so the
-transferred on the link                          acknowledgment is dropped as early
+An acknowledgment in the cycle its segment is    Taken: the tracker checks an
+transferred on the link                          acknowledgment in the cycle after it
+                                                 arrives, when the segment is sent.
+                                                 One a cycle earlier is dropped as early
 Two acknowledgments for one segment in           The first frees it, the second is
 consecutive cycles                               dropped
 A negative then a good acknowledgment            The first is counted, the second frees

@@ -284,14 +284,20 @@ Ordering
 Sequence numbers are 20 bits and wrap, so the minimum orders them by the sign of their
 difference, as the head chain does: *a* is older than *b* when bit 19 of *a* - *b*
 (modulo 2^20) is set. Equal values are neither older than the other. This order is exact
-for any set of values that lie within 2^19 of each other. The inputs lie in a much
-narrower window:
+for any set of values that lie in one interval shorter than 2^19, counted modulo 2^20.
+Values merely within 2^19 of each other pairwise are not enough: 0x00000, 0x60000 and
+0xC0000 order in a circle. The inputs lie in a much narrower window:
 
    Every valid input lies at or above the watermark, and less than 2^17 above it.
 
-The lower edge holds because each input is an unacknowledged sequence number, or the next
-one, and the watermark is the minimum of an earlier snapshot, whose inputs covered every
-such number. The upper edge holds because the sequencer stamps no number 2^16 or more
+The lower edge holds because the watermark is the minimum of an earlier snapshot, which
+held every number that the inputs report now or a smaller input that covered it. A segment
+lowest or the floor is an unacknowledged sequence number, or the next one. The head can
+lag: with SEAL_COUNT at 1 and an acknowledgment in the cycle of the segment's transfer, the
+segment is freed two cycles after its transfer, but the slice's new head reaches the
+tracker only five cycles after that, so the head reports an acknowledged number for up to
+five cycles. Every snapshot in that time still holds that number, so the watermark cannot pass
+it, and each slice's view in the head chain only moves up. The upper edge holds because the sequencer stamps no number 2^16 or more
 above the oldest one not yet completed, which is at or below the watermark, and the head
 chain and the spine add only a few cycles. For example, with the watermark at 0xFFF80 a
 segment whose lowest is 0x00010 is 0x90 above it and orders after a head at 0xFFFA0. A
@@ -641,49 +647,50 @@ instead of padding the design.
 Size of the top
 ~~~~~~~~~~~~~~~
 
-The architecture plan gives the top as one figure, with no split by unit. The top synthesizes to 33,927
-cells, 8,801 of them flip-flops, and its final layout holds 43,585 cells without the
-slices, taps, row ends and fill. The synthesized count is 1.06 times the top's locked
-32,000 cells, inside the sign-off's bar of 1.5 times.
+The architecture plan gives the top as one figure, with no split by unit. Since release
+1.1 the top synthesizes to SYNTHCELLS cells, 8,665 of them flip-flops, and its final layout
+holds 39,941 cells without the slices, taps, row ends and fill. The synthesized count is
+SYNTHRATIO times the top's locked 32,000 cells, inside the sign-off's bar of 1.5 times.
+Release 1.0.2 had 33,927 synthesized cells, 8,801 flip-flops and 44,381 placed cells.
 
 The table below splits both counts by RTL instance. The synthesized column comes from a
 second run of the same synthesis script with the modules kept. That run optimizes across
 module borders as the flat run does and then puts each cell into the module it came from.
-It ends at 34,890 cells, 963 above the flat run, because synthesis keeps a build of lower
-effort there. In the final layout only the flip-flops, the clock gates and two tie cells
+It ends at 31,703 cells, which differs from the flat run because synthesis builds some
+logic with lower effort there. In the final layout only the flip-flops, the clock gates and two tie cells
 carry their instance path in their names. Every other cell is counted in the one unit whose
 flip-flops its fanout reaches, or else in the one unit that drives it, so the logic of the
 ``u_seal_track`` wrapper lands in the three units it joins. Buffers that feed only scan
 inputs are counted with scan, and cells that reach several units both ways are counted as
 shared. The added column holds the buffers that the layout inserted (hold, repair, port and
 tree buffers). ``make top-units`` remakes the table from the final layout; the figures
-here are from the top's final layout of commit ``6feae53``.
+here are from the top's final layout of commit ``1e25624`` (release 1.1).
 
 ============================== ================================ ====== ===== ====== =====
 Unit                           Instances                        Synth. Flops Placed Added
 ============================== ================================ ====== ===== ====== =====
-sequencer                      ``u_sequencer``                  730    248   1,883  920
-dispatch                       ``u_dispatch``                   612    189   773    50
-completion unit                ``u_completion``                 432    126   613    121
-spine registers, reset fan-out ``wls_top`` itself,              1,488  209   1,616  1,000
+sequencer                      ``u_sequencer``                  737    248   1,453  484
+dispatch                       ``u_dispatch``                   608    189   783    52
+completion unit                ``u_completion``                 429    126   601    99
+spine registers, reset fan-out ``wls_top`` itself,              1,438  209   1,414  789
                                ``u_far_gate``
-return buffers                 ``g_return[0:7].u_buffer``       10,097 3,344 11,647 1,493
-merge points                   ``g_merge[0:3].u_stage``         173    20    148    6
-through FIFOs                  ``g_through[1:3].u_buffer``      4,603  1,281 4,643  344
-head stages                    ``g_head[0:3].*.u_stage``        1,082  252   1,187  134
-sealer                         ``u_seal_track.u_sealer``        3,911  803   4,639  475
-release tracker                ``u_seal_track.u_tracker``       3,303  1,159 3,548  158
-watermark                      ``u_seal_track.u_watermark``     6,331  765   6,979  642
-wrapper of the three above     ``u_seal_track`` itself          323    0     0      0
-register block, core side      ``u_register_block.u_core_regs`` 1,602  323   1,732  165
+return buffers                 ``g_return[0:7].u_buffer``       10,096 3,344 12,466 2,296
+merge points                   ``g_merge[0:3].u_stage``         178    20    221    6
+through FIFOs                  ``g_through[1:3].u_buffer``      4,159  1,281 4,491  315
+head stages                    ``g_head[0:3].*.u_stage``        1,047  252   1,152  106
+sealer                         ``u_seal_track.u_sealer``        3,938  803   4,767  638
+release tracker                ``u_seal_track.u_tracker``       3,229  1,159 3,706  156
+watermark                      ``u_seal_track.u_watermark``     3,710  629   3,944  133
+wrapper of the three above     ``u_seal_track`` itself          377    0     0      0
+register block, core side      ``u_register_block.u_core_regs`` 1,560  323   1,740  94
                                and its four ``u_sync_*``
-AHB slave                      ``u_register_block.u_ahb_slave`` 197    78    277    65
-reset synchronizers            ``u_core_reset_sync``,           6      4     27     14
+AHB slave                      ``u_register_block.u_ahb_slave`` 191    78    249    50
+reset synchronizers            ``u_core_reset_sync``,           6      4     23     9
                                ``u_ahb_reset_sync``
-scan enable, chains, outputs                                    0      0     2,943  2,942
-clock trees                                                     0      0     626    626
-shared between units                                            0      0     304    197
-total                                                           34,890 8,801 43,585 9,352
+scan enable, chains, outputs                                    0      0     2,211  2,207
+clock trees                                                     0      0     493    493
+shared between units                                            0      0     227    131
+total                                                           31,703 8,665 39,941 8,058
 ============================== ================================ ====== ===== ====== =====
 
 Most of the flip-flops are storage that this specification describes, and the rest are
@@ -700,8 +707,8 @@ release tracker           1,159 state, generation and lowest of 32 segments (960
                                 list of 32 ids (160), acknowledgment register, pointers
 sealer                    803   input FIFO of three records (420), link queue of two
                                 120-bit descriptors (240), filling segment (131)
-watermark                 765   five stages of the minimum (320 in the first) and the
-                                watermark, with 180 for copies of it taken for the offsets
+watermark                 629   five stages of the minimum (336 in the first, 24 valid
+                                bits in all) and the watermark
 register block, AHB slave 401   seven 32-bit counters (224), read data in both domains
                                 (64), settings and sequence base (49), the access in both
                                 domains (56), four synchronizers (8)
@@ -725,29 +732,41 @@ The records alone come to 4,968 bits in three-entry buffers, and each bit costs 
 flip-flop, an inverter and a read multiplexer cell, so one return buffer synthesizes to
 1,262 cells for its 418 flip-flops. The inverters come from the flip-flops themselves.
 Those that the flow uses have only an inverted output, and synthesis keeps the polarity of
-every register so that the equivalence check can pair them. In the final layout 6,095 of the
-8,801 flip-flops drive an inverter, and flip-flops and those 6,112 inverters alone make
-14,913 cells, nearly the whole planned 16,000.
+every register so that the equivalence check can pair them. In the final layout 6,201 of the
+8,665 flip-flops drive an inverter, and flip-flops and those 6,218 inverters alone make
+14,883 cells, nearly the whole planned 16,000.
 
-The watermark is the largest unit after the return buffers, with 8.3 synthesized cells per
-flip-flop against 4.3 in the head stages, which take the same kind of minimum. It takes
-each of its 35 inputs as an offset from a copy of the watermark before the minimum (35
-subtractions of 20 bits) and adds the copy back to the result, where the head stages order
-their values by the sign of the difference alone. Ordering by sign here too would remove
-the offsets, the adder and the 180 flip-flops of copies, at an estimated 3,000 cells (from
-the head stages' rate, not from a synthesis run). That change needs a valid bit through the
-minimum in place of the empty value ``20'hFFFFF`` and is not made in this release, so the
-watermark stays as frozen and the count above stands.
+Up to release 1.0.2 the watermark was the largest unit after the return buffers, with
+6,331 synthesized cells for 765 flip-flops (8.3 a flip-flop) against 4.3 in the head
+stages, which take the same kind of minimum. It took each of its 35 inputs as an offset
+from a copy of the watermark (35 subtractions of 20 bits) and added the copy back to the
+result. Release 1.1 orders the inputs by the sign of their difference, as the head stages
+do, with a valid bit through the table's minimum (section Watermark and completions). The
+offsets, the adder and the 180 flip-flops of copies are gone, and 24 valid bits and a
+fourth register of the edge value are new.
 
-The layout adds 9,352 cells. Of its 3,526 hold buffers, 2,306 sit on scan chain links and
-568 behind the 96 ``host_desc_data`` inputs (about six a bit, ahead of the sequencer's skid
-buffer). With the 96 input buffers, they make most of the sequencer's growth. The 4,324
-repair buffers are mostly in the return buffers (1,139), the top's own spine registers
-(1,000) and the watermark (640).
+The estimate for that change was 3,000 cells, from the head stages' rate. The unit now
+synthesizes to 3,710 cells for 629 flip-flops (5.9 a flip-flop) and places as 3,944, so it
+saved 2,621 synthesized and 2,818 placed cells, 87% and 94% of the estimate. The rest of
+the estimate was not there to take: each of the 34 compares of the tree still selects a
+20-bit value, and the first two stages hold 16 and 8 of them, which is logic that the head
+stages, with three compares for 63 flip-flops, have far less of. The flat synthesis of the
+whole top fell by less, from 33,927 to SYNTHCELLS cells, because the other units'
+counts move by a few hundred cells from one synthesis run to the next (the through FIFOs,
+whose RTL did not change, read 4,603 cells in release 1.0.2's run with the modules kept
+and 4,159 in this one). The placed top fell by 4,440 cells: 2,818 in the watermark, and
+outside it the layout added 1,805 fewer buffers than before (repair buffers fell from
+4,135 to 2,513 in all), most of them in the return buffers and on the spine.
 
-No function is padded or cut. The planned size of the top is corrected to about 34,000
-synthesized and 44,000 placed cells. With the eight routed slices of 19,812 cells each, the
-engine holds 202,081 placed cells without taps and fill, against the 216,000 planned.
+The layout adds 8,058 cells. Of its 4,330 hold buffers, 1,839 sit on scan chain links,
+1,816 in the return buffers and 347 behind the ``host_desc_data`` inputs, ahead of the
+sequencer's skid buffer. With the 97 port buffers there, they make most of the
+sequencer's growth. The 2,513 repair buffers are mostly in the top's own spine registers
+(789), the return buffers (480), the through FIFOs (315) and the sealer (267).
+
+No function is padded or cut. The planned size of the top is corrected to about 32,000
+synthesized and 40,000 placed cells. With the eight routed slices of 19,812 cells each, the
+engine holds 198,437 placed cells without taps and fill, against the 216,000 planned.
 
 RTL freeze
 ----------
@@ -757,6 +776,13 @@ to GDS and through a whole sign-off run. From the freeze on, a change to ``rtl/`
 reason from a report, a review or a failing test, and its commit names that reason. The
 testbench, the constraints and the layout scripts are not frozen. The landing checks
 run the line and branch coverage of both levels from the freeze on.
+
+One change has been made since the freeze. Release 1.1 (commit ``1e25624``) rewrote the
+release tracker's watermark, because the size of the top by unit (section Size of the top)
+showed it at 8.3 synthesized cells a flip-flop against 4.3 in the head stages. Its ports,
+its six-cycle delay and its watermark inside the inputs' window are unchanged, and no
+other RTL file changed. From release 1.1 on the testbench is held fixed as well: a change
+of the RTL must pass the testbench of release 1.0.2 as it stands.
 
 The outline is fixed with the RTL. It follows from the slice's 52% utilization, which
 the level checks measure as 51.77% on the routed slice:
