@@ -648,9 +648,9 @@ Size of the top
 ~~~~~~~~~~~~~~~
 
 The architecture plan gives the top as one figure, with no split by unit. Since release
-1.1 the top synthesizes to SYNTHCELLS cells, 8,665 of them flip-flops, and its final layout
+1.1 the top synthesizes to 31,831 cells, 8,665 of them flip-flops, and its final layout
 holds 39,941 cells without the slices, taps, row ends and fill. The synthesized count is
-SYNTHRATIO times the top's locked 32,000 cells, inside the sign-off's bar of 1.5 times.
+0.99 times the top's locked 32,000 cells, inside the sign-off's bar of 1.5 times.
 Release 1.0.2 had 33,927 synthesized cells, 8,801 flip-flops and 44,381 placed cells.
 
 The table below splits both counts by RTL instance. The synthesized column comes from a
@@ -751,7 +751,7 @@ saved 2,621 synthesized and 2,818 placed cells, 87% and 94% of the estimate. The
 the estimate was not there to take: each of the 34 compares of the tree still selects a
 20-bit value, and the first two stages hold 16 and 8 of them, which is logic that the head
 stages, with three compares for 63 flip-flops, have far less of. The flat synthesis of the
-whole top fell by less, from 33,927 to SYNTHCELLS cells, because the other units'
+whole top fell by less, from 33,927 to 31,831 cells, because the other units'
 counts move by a few hundred cells from one synthesis run to the next (the through FIFOs,
 whose RTL did not change, read 4,603 cells in release 1.0.2's run with the modules kept
 and 4,159 in this one). The placed top fell by 4,440 cells: 2,818 in the watermark, and
