@@ -5,18 +5,15 @@ Integration notes
 ``wls_slice`` in two rows of four, with the top's own logic in a spine between the rows.
 The core clock ``core_clk`` runs at 943 ps (1.06 GHz) and the fabric clock ``ahb_clk`` at
 2.5 ns, asynchronous to it. Both levels passed their whole sign-off and their release
-runs on commit ``8996ffb``, release 1.0.2, in one clean ``make signoff`` (slice run 10 and
-top run 9) and the two ``--release`` runs that followed it. The RTL and the layout are
-release 1.0.1's, and so are the final DEFs and GDS by checksum; release 1.0.2 changed the
-testbench. The ports and registers are described in the interface description, and the
-behaviour behind them in the specification.
+runs on commit ``1f98456``, release 1.1, in one clean ``make signoff`` (slice run 11 and
+top run 10) and the two ``--release`` runs that followed it. The ports and registers are
+described in the interface description, and the behaviour behind them in the
+specification.
 
 Each figure below names the run that produced it. All come from the clean
-``make signoff`` of commit ``833a58e`` (release 1.0.1), its whole runs (slice run 9, top run
-8) and its own checks. The clean ``make signoff`` of commit ``8996ffb`` gave the same
-figures: its whole runs rewrote ``runs/signoff.csv`` unchanged and found the same drop,
-clock arrivals and power, and its own checks and audits printed the same lines
-(``runs/own_checks_8996ffb.txt``, ``runs/audits_8996ffb.txt``). A figure marked
+``make signoff`` of commit ``1f98456`` (release 1.1), its whole runs (slice run 11, top
+run 10) and its own checks (``runs/own_checks_1f98456.txt``, ``runs/audits_1f98456.txt``).
+A figure marked
 *estimate* rests on the SRAM's timing and power views, which exist for the typical corner
 only, or on the slices' Liberty views standing in for their netlists.
 
@@ -41,7 +38,7 @@ layers           signals on M1 to M7 (M1 to M6 inside the slices), supply on M8 
 ================ ===========================================================================
 
 The outline, the channels and the places are those of the top's layout in the
-``make signoff`` of commit ``833a58e``, where ``make level-checks`` measured them.
+``make signoff`` of commit ``1f98456``, where ``make level-checks`` measured them.
 
 The pins sit on three edges, and the north edge has none.
 
@@ -87,9 +84,9 @@ VSS    50    x = 37.656 + 50 i for i = 0 to 9,       30 straps centred at x = 30
              y = 36.890 + 50 j for j = 0 to 4        and 42.856 + 50 i
 ====== ===== ======================================= =========================================
 
-The bump centres are those of the sign-off configuration's feed points, which top run 8
+The bump centres are those of the sign-off configuration's feed points, which top run 10
 read as 990 points on VDD and 750 on VSS, 15 on each pad. The M9 straps are those of the
-top's layout in the ``make signoff`` of commit ``833a58e``. Each is 1.6 um wide over the
+top's layout in the ``make signoff`` of commit ``1f98456``. Each is 1.6 um wide over the
 core height (y = 1.071 to 272.709 on VDD, to 272.880 on VSS), and three of them, 6 um
 apart, stand under each column of pads. Note that they stand 0.8 um west of the places
 that the grid script aims at, so the feed points lie on their east edges, but all three
@@ -105,18 +102,18 @@ levels add, 2.5% is given to the top and 0.5% to the slice.
 Level      Analysis            Sources                Current                   VDD    VSS
 ========== =================== ====================== ========================= ====== ======
 slice      sign-off ir, slice  ideal, over the        the slice's workload      0.31%  0.36%
-           run 9               slice's 37 VDD and 36  power of 23.11 mW
+           run 11              slice's 37 VDD and 36  power of 23.11 mW
                                VSS stripes on M6      (estimate)
 top        sign-off ir, top    ideal, at the 990 and  the top's workload        1.80%  1.94%
-           run 8               750 points on the M9   power, with each slice
+           run 10              750 points on the M9   power, with each slice
                                straps under the pads  drawing 23.11 mW at the
                                                       middles of its M6
                                                       stripes (estimate)
-top        ``make top-ir`` on  the same points, at    each slice's 23.11 mW     0.80%  0.89%
-           commit ``833a58e``  0.7 V                  spread over its supply
+top        ``make top-ir`` on  the same points, at    each slice's 23.11 mW     0.65%  0.67%
+           commit ``1f98456``  0.7 V                  spread over its supply
                                                       pins, and the top's
                                                       cells sharing the other
-                                                      14.9 mW alike
+                                                      13.8 mW alike
 ========== =================== ====================== ========================= ====== ======
 
 The sign-off figures are the ones held to the limits, and together they come to 2.11% on
@@ -145,7 +142,7 @@ top     M7,         x = 0.016 + 0.064 k from the   k = 0, 3, 6 and    2,736 of  
 ======= =========== ============================== ================== ========= ==========
 
 The counts and the audits (``make slice-audit`` and ``make top-audit``) are those of the
-``make signoff`` of commit ``833a58e``. Each audit reads the routed level and finds no
+``make signoff`` of commit ``1f98456``. Each audit reads the routed level and finds no
 wire of the level on a reserved track.
 
 Both sets of reserved tracks are for the chip's global routes. The M7 tracks let a route
@@ -200,31 +197,37 @@ of a slice          the pins at x = 65.052, 193.788, 322.524 and        tree
 ============= ===== =================================================== ==================
 
 The insertion delays and skews at SS and FF are from ``make hier-timing`` in the
-``make signoff`` of commit ``833a58e``. It times both levels flat, each slice in its own
+``make signoff`` of commit ``1f98456``. It times both levels flat, each slice in its own
 netlist and parasitics. An arrival is counted from the
 ``core_clk`` pin and taken midway between its early and late values, so that the 5%
-derates do not count as skew. The skew is the spread over all 45,125 register and SRAM
+derates do not count as skew. The skew is the spread over all 44,989 register and SRAM
 clock pins of both levels. The TT column and the ``ahb_clk`` row are from the top's
-sign-off in the same run, top run 8, which times the slices by their Liberty views.
+sign-off in the same run, top run 10, which times the slices by their Liberty views.
 
 ================================================ ============ ============ ============
 Figure                                           SS           TT           FF
 ================================================ ============ ============ ============
-``core_clk``, mean arrival at the top's          460.5 ps     332.0 ps     261.4 ps
+``core_clk``, mean arrival at the top's          403.3 ps     304.2 ps     248.9 ps
 registers                                                     (estimate)
-``core_clk``, mean arrival in each slice         457.2 to                  261.7 to
-                                                 460.6 ps                  263.6 ps
-largest offset of a slice from the top's mean    3.2 ps                    2.2 ps
-skew through the hierarchy (limit 100 ps)        21.4 ps                   23.9 ps
-``ahb_clk``, mean arrival at its registers       210.6 ps     148.1 ps     114.2 ps
+``core_clk``, mean arrival in each slice         399.1 to                  249.7 to
+                                                 401.8 ps                  252.5 ps
+largest offset of a slice from the top's mean    4.2 ps                    3.6 ps
+skew through the hierarchy (limit 100 ps)        30.6 ps                   25.1 ps
+``ahb_clk``, mean arrival at its registers       213.8 ps     149.2 ps     114.8 ps
                                                  (estimate)   (estimate)   (estimate)
 ================================================ ============ ============ ============
 
-Hold across the slice boundary at FF is +19.4 ps out of a slice and +49.5 ps into one, in
+Hold across the slice boundary at FF is +18.1 ps out of a slice and +46.7 ps into one, in
 the same ``make hier-timing`` run.
 
+Release 1.1 brings the core clock to the top's registers 57 ps earlier at SS, 28 ps at TT
+and 12.5 ps at FF than release 1.0.2 (460.5, 332.0 and 261.4 ps), because the smaller top
+needs a smaller tree. A chip that clocks its interface registers by the pin arrival plus
+this insertion delay must take the new figures, which the committed timing models
+(``views/wls_top_*.lib``) carry.
+
 The slice's own tree, from its clock pin to its registers, has a mean arrival of 212.1 ps
-at SS, 155.5 ps at TT and 124.0 ps at FF, and a skew of 16.4 ps (slice run 9).
+at SS, 155.5 ps at TT and 124.0 ps at FF, and a skew of 16.4 ps (slice run 11).
 
 Port budgets
 ------------
@@ -260,10 +263,11 @@ mode, with no hold check. The constraints hold ``test_mode`` at 0 and ``scan_en`
 functional mode and both at 1 in shift mode, so a change of either is not timed and must
 be made while the clocks are stopped.
 
-Top run 8 met all budgets, with setup slack of +46.3 ps at SS and hold slack of +9.4 ps
+Top run 10 met all budgets, with setup slack of +26.9 ps at SS and hold slack of +8.6 ps
 at FF. Both are estimates, because that run times the slices by their Liberty views. The
-flat timing of ``make hier-timing`` gave +21.9 ps setup at SS and +9.0 ps hold at FF in
-the same ``make signoff``. Only its paths through an SRAM are estimates.
+worst setup path is the link's ``link_seg_ready`` input into the sealer. The flat timing
+of ``make hier-timing`` gave +21.9 ps setup at SS and +8.6 ps hold at FF in the same
+``make signoff``. Only its paths through an SRAM are estimates.
 
 Resets and bring-up
 -------------------
@@ -318,18 +322,18 @@ Chains   Flip-flops                                   Clock        Length
 ======== ============================================ ============ ================
 0 to 15  slice *k*, its west half on chain 2k and its ``core_clk`` 2,273 on 2k and
          east half on chain 2k+1                                   2,274 on 2k+1
-16       top, west third of the spine                 ``core_clk`` 2,905
-17       top, middle third of the spine               ``core_clk`` 2,905
-18       top, east third of the spine                 ``core_clk`` 2,905
+16       top, west third of the spine                 ``core_clk`` 2,860
+17       top, middle third of the spine               ``core_clk`` 2,860
+18       top, east third of the spine                 ``core_clk`` 2,859
 19       register block, fabric side                  ``ahb_clk``  82
 ======== ============================================ ============ ================
 
 The lengths are those that the stitching reported in the layouts of the ``make signoff``
-of commit ``833a58e``. The four flip-flops of the two reset synchronizers are in no chain, and no
+of commit ``1f98456``. The four flip-flops of the two reset synchronizers are in no chain, and no
 chain ends on a synchronizer's first stage. Each flip-flop feeds the next from its
 inverted output, so a chain may invert the pattern. ``make scan-top`` traces the length
 and polarity of each chain from the netlist and shifts a pattern through all 20, and it
-passed in the ``make signoff`` of commit ``833a58e``.
+passed in the ``make signoff`` of commit ``1f98456``.
 
 Shift mode holds the test pins as follows.
 
@@ -360,11 +364,12 @@ cycles. That run is simulated without cell delays, so glitch power is not counte
 =========================== ========= ================================================
 Item                        Power     Run
 =========================== ========= ================================================
-one slice                   23.11 mW  slice run 9
-its four SRAMs              19.95 mW  slice run 9
-whole block                 199.7 mW  top run 8, with each slice counted at 23.11 mW
+one slice                   23.11 mW  slice run 11
+its four SRAMs              19.95 mW  slice run 11
+whole block                 198.7 mW  top run 10, with each slice counted at 23.11 mW
 eight slices                184.9 mW  eight times the slice's figure
-the top's own cells         14.9 mW   whole block less the slices
+the top's own cells         13.8 mW   whole block less the slices (14.9 mW in release
+                                      1.0.2)
 =========================== ========= ================================================
 
 All figures here are estimates, because each SRAM is taken to draw 5 mW, its Liberty
@@ -380,11 +385,9 @@ Open items
 * Reachable mutants outside the watermark, release tracker and completion unit survive
   some of the mutation check's draws: turn mutants of the merge points, a swap of the two
   slices of each column by the sequencer's hash, state constants of the AHB slave,
-  inverted clocks at clock gates and reset-synchronizer mutants
-  (``runs/testbench_1.0.2.rst``).
-* The watermark is larger than its function needs, with 8.3 synthesized cells a flip-flop
-  against 4.3 in the head stages. A rewrite that orders by the sign of the difference would
-  save an estimated 3,000 cells. It is not made, and the RTL stays as frozen.
+  inverted clocks at clock gates, gate enables of the slices' unreleased-list entries and
+  reset-synchronizer mutants (``runs/testbench_1.0.2.rst``, ``runs/watermark_1.1.rst``).
+  The top's review draw at seed 6 of release 1.1 is under the 85% bar, with 25 of 30.
 * The testbench's runs take 58 s together (on an otherwise idle machine), over the sign-off
   command's 40 s guide, which
   makes the gate-level and mutant checks slow. The crossing run alone is about 809,000

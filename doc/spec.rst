@@ -747,10 +747,12 @@ fourth register of the edge value are new.
 
 The estimate for that change was 3,000 cells, from the head stages' rate. The unit now
 synthesizes to 3,710 cells for 629 flip-flops (5.9 a flip-flop) and places as 3,944, so it
-saved 2,621 synthesized and 2,818 placed cells, 87% and 94% of the estimate. The rest of
-the estimate was not there to take: each of the 34 compares of the tree still selects a
-20-bit value, and the first two stages hold 16 and 8 of them, which is logic that the head
-stages, with three compares for 63 flip-flops, have far less of. The flat synthesis of the
+saved 2,621 synthesized and 2,818 placed cells, 87% and 94% of the estimate. The estimate
+took the head stages' 4.3 cells a flip-flop for the new unit, which needs 5.9. Both
+compare and select 20-bit values at about the same rate per flip-flop (34 compares for
+629 flip-flops here, 3 for 63 in a head stage), so the difference lies in the cells per
+compare. The second stage holds two levels of compares in one cycle and is built for
+speed, which is the likely reason; the cause was not traced further. The flat synthesis of the
 whole top fell by less, from 33,927 to 31,831 cells, because the other units'
 counts move by a few hundred cells from one synthesis run to the next (the through FIFOs,
 whose RTL did not change, read 4,603 cells in release 1.0.2's run with the modules kept
@@ -967,11 +969,6 @@ review draws of the mutation check met are these:
      - The entry is not loaded in reset. An entry is read only once it has been pushed
        since the reset (the head and the output port take one only while the count is
        above zero), so its content from before the reset never shows.
-   * - Bit 19 of a segment's offset in the watermark held at 0
-     - An offset has bit 19 set only for a segment that the watermark has just passed.
-       The dispatch floor is always an input, never lies below the watermark and lies less
-       than 2^16 above it, so an offset of 2^19 or more never wins the minimum, with or
-       without that bit.
    * - A tracker entry that skips the filling state (``free_id == i`` held at 0)
      - A filling entry and a free one look the same to every reader of the table: neither
        counts as sealed for the watermark, neither takes an acknowledgment, and the free
@@ -982,6 +979,14 @@ review draws of the mutation check met are these:
        next record opens a new segment. In that time the sealer's lowest does not change,
        so the row reloads the value it already holds, and the row of a filling segment is
        read only after its seal writes it.
+
+The mutation draws of release 1.1, at the default seed and at seeds 3 to 6, placed seven
+mutants in the new watermark, and the testbench caught each of them. The frozen unit's
+mutant that held bit 19 of a segment's offset at 0, which no port could show, has no
+counterpart now that the offsets are gone. The draw at seed 6 caught 25 of 30, under the
+85% bar; its survivors lie outside the watermark, two of them in entries of a slice's
+unreleased list that load at the wrong time, whose head is the only cover of a record
+only for a few cycles.
 
 The protocol models (``make model``) check the message rules and the slice pipeline at
 their smallest colliding sizes; ``model/README.rst`` lists what each leaves out. A

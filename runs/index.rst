@@ -51,6 +51,12 @@ slice sign-off, run 10     slice     signed   0 (+27.1) 0        +9.0      0    
 top sign-off, run 9        top       signed   0 (+46.3) 0        +9.4      --    0         6,889
 slice release run 1.0.2    slice     release  0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
 top release run 1.0.2      top       release  0 (+46.3) 0        +9.4      --    0         6,889
+watermark rewrite          top       routed   0 (+41.8) 0        +7.8      --    0 (rt)    see record
+watermark rewrite, checks  top       partial  0 (+26.9) 0        +8.6      --    --        6,242
+slice sign-off, run 11     slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+top sign-off, run 10       top       signed   0 (+26.9) 0        +8.6      --    0         6,242
+slice release run 1.1      slice     release  0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+top release run 1.1        top       release  0 (+26.9) 0        +8.6      --    0         6,242
 ========================== ========= ======== ========= ======== ========= ===== ========= ==========================
 
 Records:
@@ -87,3 +93,11 @@ Records:
   ``wls_top_release_8996ffb.txt``, ``own_checks_8996ffb.txt``, ``audits_8996ffb.txt`` and
   ``make_signoff_8996ffb.txt`` from its clean ``make signoff`` and release runs;
   ``handoff_manifest_8996ffb.txt``, the hand-off views of the release.
+* ``watermark_1.1.rst``: the watermark rewrite of release 1.1, its comparison with the
+  frozen unit, the inputs' window, the mutation draws and the top's layout before and
+  after.
+* Release 1.1, all on commit ``1f98456``: the excerpts ``wls_slice_signoff_run11.txt``,
+  ``wls_top_signoff_run10.txt``, ``wls_slice_release_1f98456.txt``,
+  ``wls_top_release_1f98456.txt``, ``own_checks_1f98456.txt``, ``audits_1f98456.txt`` and
+  ``make_signoff_1f98456.txt`` from its clean ``make signoff`` and release runs;
+  ``handoff_manifest_1f98456.txt``, the hand-off views of the release.

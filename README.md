@@ -10,57 +10,59 @@ SRAMs.
 
 ![Routed top: eight slices around the central spine](doc/images/wls_top_routed.png)
 
-## Release 1.0.2
+## Release 1.1
 
-Release 1.0.2 is commit `8996ffb`. Both levels are **signed off**, and `signoff/pending` is
-empty. Its RTL, constraints and layout are release 1.0.1's (the final DEFs and both GDS
-have release 1.0.1's checksums); its testbench is the one that the next changes of the RTL
-must pass unchanged (`runs/testbench_1.0.2.rst`). Every run below was made on a clean
-checkout of that commit, with build/ linked to an empty folder and the threads pinned:
+Release 1.1 is commit `1f98456`. Both levels are **signed off**, and `signoff/pending` is
+empty. It rewrites the release tracker's watermark, which orders its inputs by the sign of
+their difference instead of taking offsets from copies of the watermark, and lays the top
+out again with the same floorplan and scripts; nothing else in the RTL changed, and the
+testbench is release 1.0.2's, held fixed. The slice is untouched: its final DEF and GDS
+keep release 1.0.2's checksums (`04787966`, `668dac62`), and the top is built with its
+committed views. Every run below was made on a clean checkout of that commit, with build/
+linked to an empty folder, the threads pinned and the locked limits beside the checkout:
 
-* `make signoff` rebuilt both levels from their sources, ran both whole sign-off runs, every
-  own check, both audits on their broken copies and the hand-off views, and printed
-  "every level and check passed" after 115 minutes. The slice's whole run (run 10) ends
-  SIGNOFF PASS with 28 checks passed, the top's (run 9) SIGNOFF PASS with 29. In both the
-  lock check was not applicable, because the locked limits that it compares against were
-  not beside the checkout; both release runs below compared them and passed. Both whole runs rewrote `runs/signoff.csv` unchanged.
+* `make signoff` rebuilt both levels from their sources, ran both whole sign-off runs,
+  every own check, both audits on their broken copies and the hand-off views, and printed
+  "every level and check passed" after 114 minutes. The slice's whole run (run 11)
+  ends SIGNOFF PASS with 29 checks passed, the top's (run 10) SIGNOFF PASS with 30,
+  the lock check among them in both.
 * `signoff run signoff/wls_slice.toml --release` and `signoff run signoff/wls_top.toml
   --release` then ended SIGNOFF PASS, the slice's with 30 checks passed and the
   top's with 31, the lock and record checks among them; nothing was open.
-* `make handoff` ran last. Its manifest is in `runs/handoff_manifest_8996ffb.txt`. Both GDS
-  have the checksums of release 1.0.1 (slice `668dac62`, top `c6de8181`).
+* `make handoff` ran last. Its manifest is in `runs/handoff_manifest_1f98456.txt`.
 
-The commit after `8996ffb` holds only the records that name it. The release note is
-[doc/release_1.0.2.rst](doc/release_1.0.2.rst); those of the releases before it are
-[doc/release_1.0.1.rst](doc/release_1.0.1.rst) and [doc/release_1.0.rst](doc/release_1.0.rst).
+The watermark now synthesizes to 3,710 cells instead of 6,331 and places as 3,944 instead
+of 6,762, 87% and 94% of the 3,000 cells that the specification estimated; the top as a
+whole synthesizes to 31,831 cells (33,927) and places as 39,941 (44,381). The record is
+`runs/watermark_1.1.rst`. The commit after `1f98456` holds only the records that name it. The
+release note is [doc/release_1.1.rst](doc/release_1.1.rst); those of the releases before
+it are in `doc/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +46.3 ps; flat hierarchy +21.9 ps | slice run 10; top run 9; `make hier-timing` |
-| Hold at FF | slack >= 0 | slice +9.0 ps; top +9.4 ps; flat hierarchy +9.0 ps | same runs |
-| Fabric clock | 2.5 ns | met | top run 9 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +26.9 ps; flat hierarchy +21.9 ps | slice run 11; top run 10; `make hier-timing` |
+| Hold at FF | slack >= 0 | slice +9.0 ps; top +8.6 ps; flat hierarchy +8.6 ps | same runs |
+| Fabric clock | 2.5 ns | met | top run 10 |
 | Spread rate | >= 995 per 1,000 cycles | 1000.0 | bench `test=workload_spread` |
 | Hot-bucket rate | >= 499.5 per 1,000 cycles | 500.0 | bench `test=hot` |
 | Result latency | <= 14 cycles | 13 | bench `test=latency` |
-| Core clock skew through the hierarchy | <= 100 ps | 21.4 ps at SS and 23.9 ps at FF over all 45,125 register and SRAM clock pins of both levels | `make hier-timing` |
-| Top tree aligned to the slices (plan) | within 20 ps | every slice within 3.2 ps of the top's registers at SS and 2.2 ps at FF; hold across the boundary +19.4 ps out of a slice, +49.5 ps into one at FF | `make hier-timing` |
+| Core clock skew through the hierarchy | <= 100 ps | 30.6 ps at SS and 25.1 ps at FF over all 44,989 register and SRAM clock pins of both levels | `make hier-timing` |
+| Top tree aligned to the slices (plan) | within 20 ps | every slice within 4.2 ps of the top's registers at SS and 3.6 ps at FF; hold across the boundary +18.1 ps out of a slice, +46.7 ps into one at FF | `make hier-timing` |
 | SLVT share per level | <= 35% | 0% at both levels (no SLVT cell is used) | `make level-checks` |
 | Slice utilization (plan's definition) | 52% | 51.77% routed | `make level-checks` |
 | Outline | near 2:1, channels <= 12 um | 525.312 x 273.780 um (1.92:1, 143,820 um2), channels 10.044 um, slice pins on the spine edge only | `make level-checks`; goals in both runs |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.31% (VDD) and 0.36% (VSS); top 1.80% and 1.94%; the own analysis of the top reads 0.80% and 0.89% | slice run 10; top run 9; `make top-ir` |
-| Size | about 216,000 placed cells | 8 x 19,812 (slice) + 44,381 (top) = 202,877 without taps and fill; the top's split by unit is in the specification, section Size | `make level-checks`, `make top-units` |
-| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Survivor 19 of the top, the reset of a head stage's register, reaches no output (specification, section Verification). Further draws with the release's testbench: top seeds 2 to 6 at 28, 26, 26, 27 and 27 of 30 (`runs/testbench_1.0.2.rst`); review draws of release 1.0.1 in `runs/review_draws_1.0.1.rst` | slice run 10; top run 9; `--only mutants` at `d0d4044` |
-| Power at the bench's workload (TT) | none | slice 23.1 mW each; top 199.7 mW with the eight slices | slice run 10; top run 9 |
-| Router markers at the end of the top's detailed route | none | 0 | top route stage, `runs/top_pin_access.rst` |
-| Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets; `runs/audits_8996ffb.txt` |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.31% (VDD) and 0.36% (VSS); top 1.80% and 1.94%; the own analysis of the top reads 0.65% and 0.67% | slice run 11; top run 10; `make top-ir` |
+| Size | about 216,000 placed cells | 8 x 19,812 (slice) + 39,941 (top) = 198,437 without taps and fill; the top's split by unit is in the specification, section Size | `make level-checks`, `make top-units` |
+| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Review draws of the top at seeds 3 to 6: 26, 26, 27 and 25 of 30, the last under the bar (`runs/watermark_1.1.rst`) | slice run 11; top run 10; `--only mutants` on the RTL of `1e25624` |
+| Power at the bench's workload (TT) | none | slice 23.1 mW each; top 198.7 mW with the eight slices, of which the top's own logic 13.8 mW | slice run 11; top run 10 |
+| Router markers at the end of the top's detailed route | none | 0 | top route stage (`build/wls_top/logs/6_route.log`) |
+| Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets; `runs/audits_1f98456.txt` |
 
-The run excerpts are `runs/wls_slice_signoff_run10.txt`, `runs/wls_top_signoff_run9.txt`,
-`runs/wls_slice_release_8996ffb.txt`, `runs/wls_top_release_8996ffb.txt`,
-`runs/own_checks_8996ffb.txt`, `runs/audits_8996ffb.txt` and `runs/make_signoff_8996ffb.txt`.
-Every figure in the table equals release 1.0.1's but the top's mutants caught in control
-logic, 20 of 20 where run 8 caught 19.
+The run excerpts are `runs/wls_slice_signoff_run11.txt`, `runs/wls_top_signoff_run10.txt`,
+`runs/wls_slice_release_1f98456.txt`, `runs/wls_top_release_1f98456.txt`,
+`runs/own_checks_1f98456.txt`, `runs/audits_1f98456.txt` and `runs/make_signoff_1f98456.txt`.
 
 ## Hand-off
 
@@ -111,7 +113,16 @@ side. The floorplan and every placing stage apply it. The audit,
 Closed:
 
 * RTL of every unit at full size, eight ways per bucket, frozen at commit `b34ceda` (see the
-  specification, section RTL freeze, for the derived outline and the change rule).
+  specification, section RTL freeze, for the derived outline and the change rule), with
+  one change since: the watermark of release 1.1 (commit `1e25624`).
+* The watermark rewrite (`runs/watermark_1.1.rst`): the new unit gives the frozen unit's
+  watermark in every cycle over three seeds of about 318,000 cycles of random inputs in
+  the specification's window (`make watermark-compare`, which fails on a broken copy),
+  and a checker bound into it sees every input inside that window in the twelve runs of
+  the testbench (`make watermark-window`, which fails with a window of 256). Every mutant
+  that the draws at the default seed and seeds 3 to 6 placed in it is caught. Its review
+  is rows W1 to W5 of the design review; W2 corrected the interface description's
+  outcome for an acknowledgment in the transfer cycle, which `make tracker-ack` tests.
 * Both levels from synthesis to GDS with the rule set and a clean audit, and both whole
   sign-off runs and both `--release` runs passing on one commit, from a clean checkout.
   Their figures are recorded in `runs/signoff.csv`.
@@ -139,7 +150,8 @@ Closed:
   sealer has one more output stage. The three age mutants that survived release 1.0.1's
   testbench and the credit-depth mutant are caught. Every mutant that the top's draws at
   seeds 3 to 6 placed in the watermark, the release tracker or the completion unit is
-  caught or listed with its reason in the specification, section Verification.
+  caught or listed with its reason in the specification, section Verification. It is
+  locked from release 1.1 on and passed unchanged on the new watermark.
 
 Open, and weaknesses:
 
@@ -149,29 +161,34 @@ Open, and weaknesses:
   the abstract: the detour appears only where the top's east edge lies a few tens of
   nanometres past a gcell boundary, and moving the top by one 0.192 um step routes the
   net straight. This stays a listed miss (`runs/chip_trial.rst`).
+* The top's review draw at seed 6 on the release 1.1 RTL catches 25 of 30, under the 85%
+  bar (control 16 of 20 passes); the sign-off's draw at the default seed passes both bars.
+  Its five survivors are outside the watermark: a read-data constant of the AHB slave,
+  the placement's changed bits (a listed kind), two entries of a slice's unreleased list
+  that load at the wrong time, and a merge point's turn. The testbench is locked, so none
+  of them gets a test in this release (`runs/watermark_1.1.rst`).
 * Reachable survivors outside the watermark, tracker and completion unit are not answered
-  with a test (`runs/testbench_1.0.2.rst`): turn mutants of the merge points (seeds 3 to 6),
-  seed 4's draw 32, which swaps the two slices of every column by a bit of the sequencer's
-  hash, two state constants of the AHB slave, inverted clocks at clock gates, and mutants
-  of the reset synchronizers. By reading the RTL, the turn mutants and the slice swap change
-  only how the records of different slices interleave at the merge points, and the
-  scoreboard accepts every interleaving that keeps each slice's own records in order. The
-  seed-5 draw, repeated with this testbench, leaves the same survivors as before. The
-  reasons given for the survivors that no port can show rest on reading the RTL.
+  with a test (`runs/testbench_1.0.2.rst`, `runs/watermark_1.1.rst`): turn mutants of the
+  merge points (every draw at seeds 3 to 6), gate enables and clocks of the slices'
+  unreleased-list entries, seed 4's draw 32 of release 1.0.2, which swapped the two slices
+  of every column by a bit of the sequencer's hash, state constants of the AHB slave,
+  inverted clocks at clock gates, and mutants of the reset synchronizers. By reading the
+  RTL, the turn mutants and the slice swap change only how the records of different
+  slices interleave at the merge points, and the scoreboard accepts every interleaving
+  that keeps each slice's own records in order. The reasons given for the survivors that
+  no port can show rest on reading the RTL.
 * DRC review draws covered 85 of the slice's 120 windows and 557 of the top's
   1,484; the rest were not drawn (`runs/review_draws_1.0.1.rst`).
-* The watermark is larger than its function needs (8.3 synthesized cells a flip-flop,
-  against 4.3 in the head stages). A rewrite that orders by the sign of the difference
-  would save an estimated 3,000 cells; it is not made, and the RTL stays as frozen.
 * The bench's runs take 58 s together by the sign-off command's bench check on a clean
-  clone of commit `11a7269` with the machine otherwise idle, and 68 s in top run 9 beside
-  that run's other checks (52 s in release 1.0.1's top run 8), over the 40 s guide, which
+  clone of commit `11a7269` with the machine otherwise idle, and 70 s in top run 10 beside
+  that run's other checks (68 s in release 1.0.2's top run 9), over the 40 s guide, which
   makes gatesim and mutants slow. The crossing run sets it (about 809,000 cycles):
   checking every bucket for both kinds of age fault takes three steps of the ages,
   3 x 2^18 sequence numbers of real progress at one a cycle.
 * `make ci` took 2,246 s (37.4 minutes) through `.ci/run` on a clean clone of commit
   `8996ffb` with an empty HOME and the machine otherwise idle, over its 20-minute aim (the
-  landing of the same commit passed in 2,145 s). The top's function check sets it: its
+  landing of release 1.0.2's records passed in 2,241 s). Release 1.1 adds the watermark's
+  comparison and the tracker's test, a few seconds each. The top's function check sets it: its
   bench built and ran by 707 s, its coverage by 729 s, and its mutation check, which
   repeats the bench's runs for each of 50 mutants, took the remaining 1,515 s. The slice's
   ended at 1,335 s; every other step took about a minute.
@@ -187,8 +204,8 @@ Open, and weaknesses:
 The test command is `make ci`, which `.ci/run` calls on every landing. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks at both levels, the
 slice's flow through global placement with its checks and the equivalence check, the early
-sign-off checks of both levels, and the reset and scan checks, side by side on pinned
-cores.
+sign-off checks of both levels, the reset and scan checks, and the watermark's and
+tracker's own tests with their broken copies, side by side on pinned cores.
 
 | Command | What it does |
 |---|---|
@@ -198,6 +215,7 @@ cores.
 | `make top-final`, `make top-signoff` | top to GDS, and its whole sign-off |
 | `make hier-timing`, `make level-checks`, `make top-ir` | the project's own checks across the hierarchy |
 | `make top-units` | the top's cells by unit, synthesized and placed |
+| `make watermark-compare`, `make watermark-window`, `make tracker-ack` | the watermark against the frozen unit of release 1.0.2, its inputs' window in the testbench's runs, and the tracker's acknowledgments around the transfer cycle; each has a `-broken` target that must fail |
 | `make handoff`, `make chip-trial` | the hand-off views, and the chip route trial on the top's abstract |
 | `make views` | copies the built release views into `views/` after a layout change |
 | `make signoff` | every level rebuilt, signed off, checked and handed off (outside CI); the steps run side by side on pinned cores, each with its log in `build/steps/` |
@@ -214,6 +232,6 @@ Build outputs go to `build/`.
 * `doc/spec.rst`: the specification, with floorplan, clocking and the derived sizes.
 * `doc/interface.rst`: ports, formats and registers.
 * `doc/integration.rst`: integration notes for the chip around the block.
-* `doc/release_1.0.2.rst`, `doc/release_1.0.1.rst` and `doc/release_1.0.rst`: the release notes.
+* `doc/release_1.1.rst`, `doc/release_1.0.2.rst`, `doc/release_1.0.1.rst` and `doc/release_1.0.rst`: the release notes.
 * `doc/design_review.rst`: the plan review's findings and what covers each.
 * `runs/index.rst`: the run table and the run records.
