@@ -41,9 +41,10 @@ level-checks-slice: LEVEL_LEFS = $(KIT_TECH_LEF) $(LEVEL_CELL_LEFS) $(KIT_SRAM_L
 level-checks-slice: LEVEL_DEF = $(SLICE_FINAL)/wls_slice.def
 level-checks-top: LEVEL_LEFS = $(KIT_TECH_LEF) $(LEVEL_CELL_LEFS) $(SLICE_ABSTRACT_LEF)
 level-checks-top: LEVEL_DEF = $(TOP_FINAL)/wls_top.def
+level-checks-top: LEVEL_SLICE_DEF = $(SLICE_FINAL)/wls_slice.def
 $(LEVEL_CHECK_TARGETS): level-checks-%:
 	mkdir -p $(HIER_OUT)
-	FLOW_SCRIPTS=flow/scripts HIER_OUT=$(HIER_OUT) LEVEL=$* LEVEL_LEFS="$(LEVEL_LEFS)" LEVEL_DEF=$(LEVEL_DEF) \
+	FLOW_SCRIPTS=flow/scripts HIER_OUT=$(HIER_OUT) LEVEL=$* LEVEL_LEFS="$(LEVEL_LEFS)" LEVEL_DEF=$(LEVEL_DEF) LEVEL_SLICE_DEF=$(LEVEL_SLICE_DEF) \
 	$(call RUN_PNR,flow/scripts/level_checks.tcl,$(HIER_OUT)/level_$*.log)
 	@cat $(HIER_OUT)/level_$*.txt
 

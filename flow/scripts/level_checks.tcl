@@ -43,7 +43,11 @@ proc microns {dbu_value} {
 }
 
 # Layout
-foreach file [concat $::env(LEVEL_LEFS) $::env(LEVEL_DEF)] {
+set inputs [concat $::env(LEVEL_LEFS) $::env(LEVEL_DEF)]
+if {$level eq "top"} {
+  lappend inputs $::env(LEVEL_SLICE_DEF)
+}
+foreach file $inputs {
   if {![file readable $file] || [file size $file] == 0} {
     miss "input $file is missing or empty"
   }
@@ -217,6 +221,67 @@ if {$level eq "slice"} {
     }
     figure channel_max_um [tcl::mathfunc::max {*}$widths]
     figure spine_height_um [microns [$spine getDY]]
+  }
+
+  # Reserved M6 tracks over the slices
+  # The slice blocks every third of its M6 tracks for the chip's routes. Taken from the
+  # slice's routed DEF and placed with each slice, every one must lie on a track of the
+  # top's M6 grid, or a chip routed on the kit's tracks cannot use it.
+  section reserved_tracks {
+    set m6 [[ord::get_db_tech] findLayer M6]
+    set grid [$block findTrackGrid $m6]
+    if {$grid eq "NULL"} {
+      error "the top has no M6 tracks"
+    }
+    set top_tracks {}
+    foreach y [$grid getGridY] {
+      dict set top_tracks $y 1
+    }
+    set channel [open $::env(LEVEL_SLICE_DEF)]
+    set slice_def [read $channel]
+    close $channel
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $slice_def -> slice_units]} {
+      error "no units in $::env(LEVEL_SLICE_DEF)"
+    }
+    if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $slice_def -> slice_width slice_height]} {
+      error "no die area from the origin in $::env(LEVEL_SLICE_DEF)"
+    }
+    set scale [expr {double([$block getDbUnitsPerMicron]) / $slice_units}]
+    set centres {}
+    foreach {line y1 x2 y2} [regexp -all -inline -line \
+        {^ *- LAYER M6 \+ DESIGNRULEWIDTH \d+ RECT \( 0 (\d+) \) \( (\d+) (\d+) \) ;$} $slice_def] {
+      if {$x2 != $slice_width} continue
+      lappend centres [expr {round(($y1 + $y2) / 2.0 * $scale)}]
+    }
+    if {![llength $centres]} {
+      error "no reserved M6 track across the slice in $::env(LEVEL_SLICE_DEF)"
+    }
+    set checked 0
+    set off_grid 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "wls_slice"} continue
+      set transform [$inst getTransform]
+      set missed 0
+      foreach centre $centres {
+        set point [odb::Point [expr {round($slice_width * $scale / 2)}] $centre]
+        $transform apply $point
+        incr checked
+        if {![dict exists $top_tracks [$point y]]} {
+          if {!$missed} {
+            set first [microns [$point y]]
+          }
+          incr missed
+        }
+      }
+      if {$missed} {
+        miss [format "%d of the %d reserved M6 tracks over %s lie off the top's M6 grid, the first at y %.3f um" \
+          $missed [llength $centres] [$inst getName] $first]
+      }
+      incr off_grid $missed
+    }
+    figure reserved_m6_tracks_per_slice [llength $centres]
+    figure reserved_m6_tracks_off_grid $off_grid
+    puts "level_checks: $checked reserved M6 tracks of the slices checked against the top's M6 grid"
   }
 
   # Pin sides
