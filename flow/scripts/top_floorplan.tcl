@@ -11,9 +11,14 @@ set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 
 # Die from the slice outline
-# Slice corners sit on a 0.432 um grid, a whole number of sites and of M3
-# and M5 tracks, so the slice pins land on the top's tracks in both rows.
+# Slice corners sit on a 0.432 um grid in x, a whole number of sites and of M3
+# and M5 tracks, so the slice pins land on the top's tracks in both rows. In y
+# they sit on a 0.192 um grid, three M6 and four M4 pitches, so the slice's own
+# M6 tracks, the ones it reserves for the chip among them, fall on the top's in
+# both orientations: the slice height less twice the M6 track offset is a whole
+# number of M6 pitches.
 set grid 0.432
+set y_grid 0.192
 set channel 10.0
 set spine 45.0
 set side_margin 10.0
@@ -34,8 +39,8 @@ source $::env(KIT_TRACKS)
 # Slices
 # Slice k stands in column k/2, below the spine (R0, pins north) when k is
 # even and above it (MX, pins south) when k is odd.
-set south_y [expr {round($end_margin / $grid) * $grid}]
-set north_y [expr {round(($die_height - $end_margin - $slice_height) / $grid) * $grid}]
+set south_y [expr {round($end_margin / $y_grid) * $y_grid}]
+set north_y [expr {round(($die_height - $end_margin - $slice_height) / $y_grid) * $y_grid}]
 set first_x [expr {round(($die_width - 3 * $column_pitch - $slice_width) / 2 / $grid) * $grid}]
 set slices [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "wls_slice"} continue
