@@ -146,11 +146,12 @@ $(HANDOFF_OUT)/sdc/wls_slice_%.sdc: $(SLICE_FINAL)/wls_slice.gds flow/constraint
 # Chip route trial on the top's abstract: nets over the top on the open M7 tracks and
 # to pins on each edge. Outside make signoff, since its last result is a listed miss.
 CHIP_TRIAL_OUT ?= build/chip_trial
+CHIP_TRIAL_LEF ?= $(HANDOFF_OUT)/lef/wls_top.lef
 .PHONY: chip-trial
 chip-trial: PNR_CPUS = $(HANDOFF_PNR_CPUS)
 chip-trial: PNR_THREADS = $(HANDOFF_PNR_THREADS)
-chip-trial: $(HANDOFF_OUT)/lef/wls_top.lef
+chip-trial: $(CHIP_TRIAL_LEF)
 	mkdir -p $(CHIP_TRIAL_OUT)
-	CHIP_TRIAL_LEF=$(HANDOFF_OUT)/lef/wls_top.lef CHIP_TRIAL_OUT=$(CHIP_TRIAL_OUT) \
+	CHIP_TRIAL_LEF=$(CHIP_TRIAL_LEF) CHIP_TRIAL_OUT=$(CHIP_TRIAL_OUT) \
 	$(call RUN_PNR,tests/chip_trial/chip_trial.tcl,$(CHIP_TRIAL_OUT)/run.log)
 	@cat $(CHIP_TRIAL_OUT)/chip_trial.rpt

@@ -16,8 +16,9 @@ file mkdir $out
 # Trial variants
 # CHIP_TRIAL_MARGIN moves the top and sizes the die around it, CHIP_TRIAL_EAST_MARGIN
 # widens the die east of the top only, in microns, CHIP_TRIAL_NETS
-# keeps the nets whose names match one of its patterns, CHIP_TRIAL_CROSSINGS replaces the
-# list of crossing nets below, and CHIP_TRIAL_GUIDES=1 writes the global routes.
+# keeps the nets whose names match one of its patterns, CHIP_TRIAL_CROSSINGS and
+# CHIP_TRIAL_EAST_WEST replace the lists of crossing and east-west nets below, and
+# CHIP_TRIAL_GUIDES=1 writes the global routes.
 set east_margin 0
 if {[info exists ::env(CHIP_TRIAL_EAST_MARGIN)]} {
   set east_margin $::env(CHIP_TRIAL_EAST_MARGIN)
@@ -179,6 +180,42 @@ foreach {track shift east} $crossings {
   incr index
 }
 
+# Nets east and west over a slice
+# Each net has both ports on M7 at one die edge, on two reserved M7 tracks of the top
+# given by their indices, with the chip's margin between them closed on M1 to M7, as
+# a chip's own cells and wires would close it. The only way between the ports then
+# leads into the top on one reserved M7 track, along a reserved M6 track over a slice
+# and out on the other, so each net tests one row of slices: a south port pair reaches
+# the R0 row below the spine, a north pair the MX row above it.
+set east_west {
+  south 200 300
+  north 1700 1800
+}
+if {[info exists ::env(CHIP_TRIAL_EAST_WEST)]} {
+  set east_west $::env(CHIP_TRIAL_EAST_WEST)
+}
+set tech [ord::get_db_tech]
+set index 0
+foreach {edge first last} $east_west {
+  if {![kept across_$index]} {
+    incr index
+    continue
+  }
+  set x1 [expr {$margin + $reserved_offset + $first * $reserved_pitch}]
+  set x2 [expr {$margin + $reserved_offset + $last * $reserved_pitch}]
+  set y [expr {$edge eq "south" ? 0.035 : $die_height - 0.035}]
+  set net [odb::dbNet_create $block across_$index]
+  chip_port $net across_${index}_west INPUT M7 $x1 $y $port_size
+  chip_port $net across_${index}_east OUTPUT M7 $x2 $y $port_size
+  set gap_y1 [expr {$edge eq "south" ? 0 : $margin + $top_height}]
+  set gap_y2 [expr {$edge eq "south" ? $margin : $die_height}]
+  foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $name] [ord::microns_to_dbu [expr {$x1 + 1}]] \
+      [ord::microns_to_dbu $gap_y1] [ord::microns_to_dbu [expr {$x2 - 1}]] [ord::microns_to_dbu $gap_y2]
+  }
+  incr index
+}
+
 # Routing
 # M8 and M9 carry the supply over the top, so chip signals stop at M7 as they would on
 # the chip. Overflow is counted below rather than stopping the run.
@@ -291,18 +328,45 @@ foreach key [lsort [dict keys $markers]] {
 puts $report ""
 puts $report "nets over the top (x in the top's frame, um)"
 puts $report [format "%-9s %-9s %-26s %s" net port "M7 over the top" "wire below M7 inside the top"]
+set m6_obstructions {}
+foreach obstruction [$master getObstructions] {
+  if {[[$obstruction getTechLayer] getName] eq "M6"} {
+    lappend m6_obstructions [list [expr {$origin + [$obstruction xMin]}] [expr {$origin + [$obstruction yMin]}] \
+      [expr {$origin + [$obstruction xMax]}] [expr {$origin + [$obstruction yMax]}]]
+  }
+}
 set failures {}
+if {![llength $m6_obstructions]} {
+  lappend failures "the abstract has no M6 obstruction"
+}
+
+# Whether a box lies clear of the abstract's M6 obstruction, that is on an open M6
+# track over a slice
+proc m6_open {box} {
+  lassign $box x1 y1 x2 y2
+  foreach obstruction $::m6_obstructions {
+    lassign $obstruction ox1 oy1 ox2 oy2
+    if {$x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+      return 0
+    }
+  }
+  return 1
+}
+
 foreach net [$block getNets] {
   set name [$net getName]
   if {![string match cross_* $name]} continue
   set spans {}
   set inside {}
+  set jogs {}
   foreach shape [net_shapes $net] {
     set box [lassign $shape layer]
     lassign $box x1 y1 x2 y2
     set centre_x [expr {($x1 + $x2) / 2}]
     if {$layer eq "M7" && [overlaps $box $top_box] && $centre_x > $top_x1 && $centre_x < $top_x2} {
       dict lappend spans [expr {($x1 + $x2) / 2 - $origin}] [list $y1 $y2]
+    } elseif {$layer eq "M6" && [overlaps $box $inner_box] && [m6_open $box]} {
+      lappend jogs [microns [expr {($y1 + $y2) / 2 - $origin}]]
     } elseif {$layer ne "M7" && [overlaps $box $inner_box]} {
       lassign $inner_box inner_x1 inner_y1 inner_x2 inner_y2
       set length [expr {max(min($x2, $inner_x2) - max($x1, $inner_x1), min($y2, $inner_y2) - max($y1, $inner_y1))}]
@@ -310,30 +374,35 @@ foreach net [$block getNets] {
     }
   }
 
-  # A crossing is one M7 track inside the top, covered from below it to above it
+  # A crossing is M7 wire inside the top from below it to above it, on one reserved
+  # track or on several joined by jogs on the open M6 tracks over the slices
   set tracks {}
-  set crossed 0
-  dict for {centre intervals} $spans {
+  set intervals {}
+  dict for {centre pieces} $spans {
     set reserved [expr {($centre - $reserved_offset_dbu) % $reserved_pitch_dbu == 0}]
     lappend tracks [microns $centre][expr {$reserved ? "" : " (top)"}]
     if {!$reserved} {
       lappend failures "$name runs on the top's own M7 track at [microns $centre] um"
     }
-    set reach $top_y1
-    foreach interval [lsort -integer -index 0 $intervals] {
-      lassign $interval bottom upper
-      if {$bottom <= $reach} {
-        set reach [expr {max($reach, $upper)}]
-      }
-    }
-    if {$reach >= $top_y2} {
-      set crossed 1
+    lappend intervals {*}$pieces
+  }
+  set reach $top_y1
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval bottom upper
+    if {$bottom <= $reach} {
+      set reach [expr {max($reach, $upper)}]
     }
   }
-  if {!$crossed} {
+  if {$reach < $top_y2} {
     lappend failures "$name has no M7 wire across the top"
   }
+  if {[llength [lsort -unique $tracks]] > 1 && ![llength $jogs]} {
+    lappend failures "$name changes M7 tracks inside the top without an M6 jog on an open track"
+  }
   set below {}
+  foreach y [lsort -unique -real $jogs] {
+    lappend below "M6 jog at y $y"
+  }
   dict for {layer length} $inside {
     lappend below "$layer [microns $length]"
     lappend failures "$name runs [microns $length] um on $layer inside the top"
@@ -342,6 +411,64 @@ foreach net [$block getNets] {
   set port_x [microns [expr {([$port xMin] + [$port xMax]) / 2 - $origin}]]
   puts $report [format "%-9s %-9s %-26s %s" $name $port_x [join [lsort -unique $tracks] " "] \
     [expr {[llength $below] ? [join $below ", "] : "none"}]]
+}
+
+# Nets east and west over a slice
+# A pass is one M6 run inside the top, clear of the abstract's M6 obstruction, over
+# the row that its edge faces, that spans the closed part of the margin between its
+# ports (1 um short of each).
+puts $report ""
+puts $report "nets east and west over a slice (y in the top's frame, um)"
+puts $report [format "%-9s %-6s %-22s %-10s %s" net edge "M6 tracks inside the top" "M6 length" "other wire below M7 inside the top"]
+set index 0
+foreach {edge first last} $east_west {
+  set name across_$index
+  incr index
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set span [ord::microns_to_dbu [expr {($last - $first) * $reserved_pitch - 2}]]
+  set runs {}
+  set inside {}
+  foreach shape [net_shapes $net] {
+    set box [lassign $shape layer]
+    if {![overlaps $box $inner_box]} continue
+    lassign $box x1 y1 x2 y2
+    if {$layer eq "M6"} {
+      dict lappend runs [expr {($y1 + $y2) / 2 - $origin}] [list $x1 $x2]
+      if {![m6_open $box]} {
+        lappend failures "$name M6 wire at y [microns [expr {($y1 + $y2) / 2 - $origin}]] um overlaps the abstract's M6 obstruction"
+      }
+    } elseif {$layer ne "M7"} {
+      dict incr inside $layer [expr {max($x2 - $x1, $y2 - $y1)}]
+    }
+  }
+  set spanned 0
+  set tracks {}
+  dict for {centre intervals} $runs {
+    set low [tcl::mathfunc::min {*}[lmap interval $intervals {lindex $interval 0}]]
+    set high [tcl::mathfunc::max {*}[lmap interval $intervals {lindex $interval 1}]]
+    set row [expr {$centre < [$master getHeight] / 2 ? "south" : "north"}]
+    lappend tracks "[microns $centre] ($row row)"
+    if {$high - $low >= $span && $row eq $edge} {
+      set spanned 1
+    }
+  }
+  if {!$spanned} {
+    lappend failures "$name has no M6 run over the $edge row of slices between its ports"
+  }
+  set below {}
+  dict for {layer length} $inside {
+    lappend below "$layer [microns $length]"
+    lappend failures "$name runs [microns $length] um on $layer inside the top"
+  }
+  set length 0
+  dict for {centre intervals} $runs {
+    foreach interval $intervals {
+      incr length [expr {[lindex $interval 1] - [lindex $interval 0]}]
+    }
+  }
+  puts $report [format "%-9s %-6s %-22s %-10s %s" $name $edge [expr {[llength $tracks] ? [join $tracks ", "] : "none"}] \
+    [microns $length] [expr {[llength $below] ? [join $below ", "] : "none"}]]
 }
 
 # Pins of the top
