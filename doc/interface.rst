@@ -22,7 +22,8 @@ Clocks and resets
 Port           Dir   Description
 ============== ===== =========================================================
 ``core_clk``   in    Core clock, 943 ps (1.06 GHz)
-``ahb_clk``    in    Fabric clock, 2.5 ns, asynchronous to ``core_clk``
+``ahb_clk``    in    Fabric clock, 2.5 ns, asynchronous to ``core_clk``, at any ratio
+                     to it; timing is closed at the rated periods
 ``core_rst_n`` in    Core reset, active low, asserted asynchronously
 ``ahb_rst_n``  in    Fabric reset, active low, asserted asynchronously
 ``scan_en``    in    Scan shift enable
@@ -168,6 +169,10 @@ dropped and counted. ``link_ack_ready`` is high whenever the core is out of rese
 link may send one acknowledgment per cycle. Two acknowledgments in consecutive cycles for
 the same segment free it once; the second is dropped.
 
+The slices' liveness follows the good acknowledgments at this port by at most 15 core
+cycles (14 for slices 4 to 7). Within that time an entry whose sequence number, and every
+number below it, has been acknowledged may still be found live.
+
 A segment waits at the replica only for segments sent before it whose lowest sequence
 number is at or below its dependency bound, and the records of a segment are applied in
 packed order. The engine keeps every true dependency in the same segment ahead of its
@@ -206,13 +211,14 @@ Address    Name             Access Domain   Content
 0x010      SEAL_COUNT       RW     core     bits 7:0, 1 to 255, reset 16
 0x014      SEAL_TIMEOUT     RW     core     bits 15:0 in core cycles, 1 to 65535, reset 1024
 0x018      SEQ_BASE         RW     core     write: bits 19:0, the next sequence number;
-                                            read: the next sequence number
+                                            read: the number that the next stamped
+                                            descriptor takes
 0x01C      EPOCH            RW     core     bits 3:0 epoch; bit 8 (read only) enabled;
                                             reset 0, disabled
 0x020      WATERMARK        RO     core     bits 19:0
 0x024      OPEN_SEGMENTS    RO     core     bits 5:0, segments filling or not yet acknowledged
-0x040      CNT_DESC         RO     core     descriptors accepted
-0x044      CNT_MALFORMED    RO     core     malformed descriptors accepted
+0x040      CNT_DESC         RO     core     descriptors stamped
+0x044      CNT_MALFORMED    RO     core     malformed descriptors stamped
 0x048      CNT_RECORD       RO     core     records counted into segments
 0x04C      CNT_SEGMENT      RO     core     segment descriptors transferred on the link
 0x050      CNT_ACK_GOOD     RO     core     good acknowledgments taken
@@ -244,6 +250,9 @@ Register rules
 * A counter read returns the value at the core cycle in which the request is taken, before
   any increment in that cycle. A register write takes effect in the cycle after it is
   taken.
+* A counter counts its event within two core edges of its transfer at the port, and a
+  descriptor when it is stamped. While the dispatch has no credit, up to two accepted
+  descriptors wait unstamped in the sequencer.
 * Transfers are serialized: a second AHB transfer is not started before the first one
   ends, so a write cannot meet a counter read in the core.
 
@@ -307,7 +316,9 @@ Port                 Dir   Bits  Description
                                  counted in an open segment
 ``wm_seq``           in    20    watermark
 ``wm_clear``         in    1     one-cycle pulse: free every entry (sequence base)
-``head_valid``       out   1     the slice holds a sequence number not yet released
+``head_valid``       out   1     the slice holds a sequence number not yet released;
+                                 shows a descriptor two cycles after its
+                                 ``in_valid`` pulse
 ``head_seq``         out   20    the oldest such sequence number
 ``scan_en``          in    1
 ``scan_in``          in    2

@@ -128,8 +128,9 @@ Placement
 
 The new entry (valid, tag, range, own sequence number) takes, in order of preference:
 
-1. the lowest way whose live, same-tag range lies inside the new range (dropping it loses
-   nothing, because any later write that overlaps it also overlaps the new entry);
+1. the lowest way whose live, same-tag range that is not a wildcard lies inside the new
+   range (dropping it loses nothing, because any later write that overlaps it also
+   overlaps the new entry);
 2. else the lowest way that is not live;
 3. else the lowest live way of the same tag or a wildcard: a same-tag entry becomes the
    hull of both ranges with the new sequence number, and a wildcard stays a wildcard
@@ -137,10 +138,11 @@ The new entry (valid, tag, range, own sequence number) takes, in order of prefer
 4. else (every way live, all of other tags) way 0 becomes a wildcard with the new
    sequence number.
 
-Other live same-tag ways that lie inside the new range, and every way that is not live,
-are written back invalid. The rest are unchanged. Rule 4 replaces the stall of the
-original plan. With it a bucket never stalls, so the rate on one hot bucket does not
-depend on the number of ways or on how quickly the link acknowledges. For example, nine
+Other ways with a live, same-tag range that is not a wildcard and lies inside the new
+range, and every way that is not live, are written back invalid. The rest are unchanged.
+Rule 4 replaces the stall of the original plan. With it a bucket never stalls, so the
+rate on one hot bucket does not depend on the number of ways or on how quickly the link
+acknowledges. For example, nine
 granules that fold to one bucket (volume 0, granules 2049k for k = 1 to 9, since
 ``key[10:0]`` and ``key[21:11]`` are both *k*) written in rotation turn way 0 into a
 wildcard at the ninth write, and every later write merges into it.
@@ -162,8 +164,9 @@ branch, so an idle slice keeps ageing.
 The sequencer accepts a descriptor that will take sequence number *s* only while *s*
 minus the oldest sequence number not yet completed to the host, as it stood two cycles
 earlier, is below 2^16. The oldest value never decreases, so at most 2^16 numbers are ever
-outstanding; when the host takes a completion, acceptance reopens two cycles later. Every entry therefore lies less than 2^16 above the
-watermark at the moment its bucket is written. After two crossings the watermark has
+outstanding; ``host_desc_ready`` can rise at the second edge after the one that takes the
+completion. Every entry therefore lies less than 2^16 above the watermark at the moment
+its bucket is written. After two crossings the watermark has
 moved at least 2^18 further, so at age 2 every entry of the bucket is below it. With at
 most one crossing it has moved less than 2^19, so bit 19 of the difference still tells
 live from dead entries correctly.
@@ -208,12 +211,13 @@ The sealer takes one record per cycle. Only one segment fills at a time. The fir
 of a segment takes the segment id at the head of the free list. Each record updates the
 count, the lowest and highest sequence number, the dependency bound (the newest
 dependency among the records) and the CRC-32. A segment is sealed when its count is at
-least SEAL_COUNT, or when the cycles since its first record are at least SEAL_TIMEOUT.
+least SEAL_COUNT, or when the cycles since its first record (1 in the cycle after the
+first record is taken) are at least SEAL_TIMEOUT.
 Both compares are made in every cycle, and the timeout has no off value, so a filling
 segment always seals. The descriptor then goes to a two-entry queue for the link.
 
-The sealer stops taking records when all 32 segments are open, or when the filling
-segment has reached its count and the link queue is full. Its input FIFO then fills, the
+The sealer stops taking records when it needs a new segment and none of the 32 is free,
+or when the filling segment has reached its count and the link queue is full. Its input FIFO then fills, the
 return chain stops, the slices' output ports and queues fill, and the host sees
 ``host_desc_ready`` fall.
 
@@ -334,9 +338,18 @@ bit for each stage is cleared by reset and by a sequence base load, so the candi
 the five cycles after either are ignored, and the watermark holds the base (or 0 after
 reset) until the first snapshot taken after it arrives. The data registers of the stages
 have no reset. The watermark reaches the slices and the completion unit through
-registers on the spine. A late watermark only frees entries later, and the testbench
-leaves its delay free up to the 256 cycles by which it treats an entry that the
-watermark has just passed as either live or dead.
+registers on the spine. In every cycle t, the watermark against which a slice computes
+liveness is at or above the lowest sequence number not acknowledged at the link port in
+cycle t - 15 (slices 0 to 3, behind the spine register) or t - 14 (slices 4 to 7), and
+never above that of cycle t. Ten of these cycles are the acknowledgment register, the
+table update, the five stages, the watermark register, the spine register and the slice's
+input register. The other five are the time by which a column-0 slice head can outlast
+its freed segment when the acknowledgment comes in the transfer cycle (section Ordering).
+An entry below the lowest unacknowledged number of cycle t - 15 is dead, one between that
+and the number of cycle t may be found live or dead, and a late watermark only frees
+entries later. ``make watermark-lag`` checks the bound in every cycle of the testbench's
+twelve runs. The testbench leaves the delay free up to 256 cycles, treating an entry
+that the watermark has just passed as either live or dead.
 
 The frozen watermark of release 1.0.2 took each input as an offset from a copy of the
 watermark and added the copy back to the least offset. Inside the window above, both give
@@ -398,8 +411,9 @@ Rates
 
 The sustained rate is one descriptor a cycle when writes are spread over the slices, and
 one every two cycles on one hot bucket. The rates are claimed for a link that acknowledges
-every segment within 1,000 cycles. With the 32 segments, a seal count of at least 32 keeps
-every segment busy for that round trip (1,000 records in flight need 32 segments of 32).
+every segment within 1,000 cycles of its transfer. With the 32 segments, a seal count of at
+least 33 keeps every segment busy for that round trip (each segment is held for its fill of
+S cycles as well, so 32 S must cover S + 1,000).
 The testbench's link model states the delay and seal count it uses.
 
 Backpressure depth
