@@ -46,7 +46,8 @@ WATERMARK_WINDOW_CHECKER := tests/watermark/wls_watermark_window.sv
 
 .PHONY: watermark-window watermark-window-broken
 watermark-window:
-	BENCH_EXTRA=$(WATERMARK_WINDOW_CHECKER) taskset -c $(SIM_CPUS) tests/run_bench.sh $(WATERMARK_OUT)/window \
+	mkdir -p $(WATERMARK_OUT)
+	set -o pipefail; BENCH_EXTRA=$(WATERMARK_WINDOW_CHECKER) taskset -c $(SIM_CPUS) tests/run_bench.sh $(WATERMARK_OUT)/window \
 		| tee $(WATERMARK_OUT)/window.txt
 
 # The same checker with a window of 256 must stop a run of the testbench
@@ -58,3 +59,34 @@ watermark-window-broken:
 	grep -m1 'outside the window of 00100' $(WATERMARK_OUT)/window_broken.txt \
 		|| { tail -5 $(WATERMARK_OUT)/window_broken.txt; echo "watermark-window-broken: FAIL, no window error"; exit 1; }
 	@echo "watermark-window-broken: PASS, a run stopped outside the window of 256"
+
+# Lag of every slice's watermark copy behind the good acknowledgments at the link port
+# (at most 15 cycles for slices 0 to 3 and 14 for slices 4 to 7), checked in every run of
+# the top testbench by a checker bound into the top. Each run appends its largest lag per
+# slice to a report, because the bench's verdict is its last line of output.
+WATERMARK_LAG_CHECKER := tests/watermark/wls_watermark_lag.sv
+WATERMARK_LAG_RUNS    := $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: watermark-lag watermark-lag-broken
+watermark-lag:
+	rm -rf $(WATERMARK_OUT)/lag; mkdir -p $(WATERMARK_OUT)/lag
+	set -o pipefail; BENCH_EXTRA=$(WATERMARK_LAG_CHECKER) \
+	  BENCH_DEFINES='-DWATERMARK_LAG_REPORT="$(abspath $(WATERMARK_OUT))/lag/report.txt"' \
+	  taskset -c $(SIM_CPUS) tests/run_bench.sh $(WATERMARK_OUT)/lag | tee $(WATERMARK_OUT)/lag.txt
+	test "$$(grep -c '^lag: test=' $(WATERMARK_OUT)/lag/report.txt)" = $(WATERMARK_LAG_RUNS) \
+		|| { echo "watermark-lag: FAIL, $(WATERMARK_OUT)/lag/report.txt does not hold one line per run"; exit 1; }
+	cat $(WATERMARK_OUT)/lag/report.txt
+
+# Bounds of 12 and 11 must stop a run: the release run's link acknowledges some segments
+# early enough for lags of 13 and 12
+WATERMARK_LAG_BROKEN := -DWATERMARK_LAG_WEST=12 -DWATERMARK_LAG_EAST=11
+
+watermark-lag-broken:
+	rm -rf $(WATERMARK_OUT)/lag_broken; mkdir -p $(WATERMARK_OUT)/lag_broken
+	if BENCH_EXTRA=$(WATERMARK_LAG_CHECKER) \
+	    BENCH_DEFINES='$(WATERMARK_LAG_BROKEN) -DWATERMARK_LAG_REPORT="$(abspath $(WATERMARK_OUT))/lag_broken/report.txt"' \
+	    taskset -c $(SIM_CPUS) tests/run_bench.sh $(WATERMARK_OUT)/lag_broken > $(WATERMARK_OUT)/lag_broken.txt; then \
+	  echo "watermark-lag-broken: every run passed with bounds of 12 and 11"; exit 1; fi
+	grep -h -m1 'over the bound of 1[12]' $(WATERMARK_OUT)/lag_broken/logs/*.log | grep . \
+		|| { tail -5 $(WATERMARK_OUT)/lag_broken.txt; echo "watermark-lag-broken: FAIL, no lag error"; exit 1; }
+	@echo "watermark-lag-broken: PASS, a run stopped over the bounds of 12 and 11"
