@@ -6,13 +6,15 @@ Integration notes
 The core clock ``core_clk`` runs at 943 ps (1.06 GHz) and the fabric clock ``ahb_clk`` at
 2.5 ns, asynchronous to it. Both levels passed their whole sign-off and their release
 runs on commit ``1f98456``, release 1.1, in one clean ``make signoff`` (slice run 11 and
-top run 10) and the two ``--release`` runs that followed it. The ports and registers are
+top run 10) and the two ``--release`` runs that followed it. The top was then laid out
+again with the slices on a 0.192 um grid in y, and its whole run 11 passed on commit
+``2da457c``. The ports and registers are
 described in the interface description, and the behaviour behind them in the
 specification.
 
-Each figure below names the run that produced it. All come from the clean
-``make signoff`` of commit ``1f98456`` (release 1.1), its whole runs (slice run 11, top
-run 10) and its own checks (``runs/own_checks_1f98456.txt``, ``runs/audits_1f98456.txt``).
+Each figure below names the run that produced it. The top's come from its whole run 11
+and the own checks on commit ``2da457c`` (``runs/own_checks_2da457c.txt``), the slice's
+from its whole run 12, whose layout is release 1.1's.
 A figure marked
 *estimate* rests on the SRAM's timing and power views, which exist for the typical corner
 only, or on the slices' Liberty views standing in for their netlists.
@@ -28,25 +30,25 @@ Item             Value
 die              525.312 x 273.780 (143,820 um2), core inset by 1.08 on each side
 slices           118.692 x 99.360 each, in columns at x = 10.368, 139.104, 267.840 and
                  396.576
-lower row        ``u_slice0``, ``u_slice2``, ``u_slice4`` and ``u_slice6`` at y = 15.120,
+lower row        ``u_slice0``, ``u_slice2``, ``u_slice4`` and ``u_slice6`` at y = 14.976,
                  unmirrored
-upper row        ``u_slice1``, ``u_slice3``, ``u_slice5`` and ``u_slice7`` at y = 159.408,
+upper row        ``u_slice1``, ``u_slice3``, ``u_slice5`` and ``u_slice7`` at y = 159.360,
                  mirrored about the x axis
-spine            y = 114.480 to 159.408
+spine            y = 114.336 to 159.360
 centre channel   x = 257.796 to 267.840, between the second and third columns of slices
 layers           signals on M1 to M7 (M1 to M6 inside the slices), supply on M8 and M9
 ================ ===========================================================================
 
-The outline, the channels and the places are those of the top's layout in the
-``make signoff`` of commit ``1f98456``, where ``make level-checks`` measured them.
+The outline, the channels and the places are those of the top's layout of commit
+``2da457c``, where ``make level-checks`` measured them.
 
 The pins sit on three edges, and the north edge has none.
 
 ======== =================== ===== ===== ========================== ================
 Edge     Interface           Pins  Layer Span                       Pitch
 ======== =================== ===== ===== ========================== ================
-west     host front end      148   M4    y = 122.844 to 151.068     0.192
-east     replication link    164   M4    y = 121.308 to 152.604     0.192
+west     host front end      148   M4    y = 122.748 to 150.972     0.192
+east     replication link    164   M4    y = 121.212 to 152.508     0.192
 south    AHB-Lite            86    M5    x = 258.732 to 266.892     0.096
 south    test, clocks and    46    M7    x = 260.624 to 264.912     free M7 tracks
          resets
@@ -84,9 +86,9 @@ VSS    50    x = 37.656 + 50 i for i = 0 to 9,       30 straps centred at x = 30
              y = 36.890 + 50 j for j = 0 to 4        and 42.856 + 50 i
 ====== ===== ======================================= =========================================
 
-The bump centres are those of the sign-off configuration's feed points, which top run 10
+The bump centres are those of the sign-off configuration's feed points, which top run 11
 read as 990 points on VDD and 750 on VSS, 15 on each pad. The M9 straps are those of the
-top's layout in the ``make signoff`` of commit ``1f98456``. Each is 1.6 um wide over the
+top's layout of commit ``2da457c``. Each is 1.6 um wide over the
 core height (y = 1.071 to 272.709 on VDD, to 272.880 on VSS), and three of them, 6 um
 apart, stand under each column of pads. Note that they stand 0.8 um west of the places
 that the grid script aims at, so the feed points lie on their east edges, but all three
@@ -102,22 +104,22 @@ levels add, 2.5% is given to the top and 0.5% to the slice.
 Level      Analysis            Sources                Current                   VDD    VSS
 ========== =================== ====================== ========================= ====== ======
 slice      sign-off ir, slice  ideal, over the        the slice's workload      0.31%  0.36%
-           run 11              slice's 37 VDD and 36  power of 23.11 mW
+           run 12              slice's 37 VDD and 36  power of 23.11 mW
                                VSS stripes on M6      (estimate)
-top        sign-off ir, top    ideal, at the 990 and  the top's workload        1.80%  1.94%
-           run 10              750 points on the M9   power, with each slice
+top        sign-off ir, top    ideal, at the 990 and  the top's workload        1.81%  1.96%
+           run 11              750 points on the M9   power, with each slice
                                straps under the pads  drawing 23.11 mW at the
                                                       middles of its M6
                                                       stripes (estimate)
-top        ``make top-ir`` on  the same points, at    each slice's 23.11 mW     0.65%  0.67%
-           commit ``1f98456``  0.7 V                  spread over its supply
+top        ``make top-ir`` on  the same points, at    each slice's 23.11 mW     0.65%  0.64%
+           commit ``2da457c``  0.7 V                  spread over its supply
                                                       pins, and the top's
                                                       cells sharing the other
-                                                      13.8 mW alike
+                                                      12.6 mW alike
 ========== =================== ====================== ========================= ====== ======
 
-The sign-off figures are the ones held to the limits, and together they come to 2.11% on
-VDD and 2.30% on VSS. Each analysis takes the feed points as ideal supplies, so the drop
+The sign-off figures are the ones held to the limits, and together they come to 2.12% on
+VDD and 2.32% on VSS. Each analysis takes the feed points as ideal supplies, so the drop
 in the bumps, the package and the chip's own grid is not included and must be budgeted by
 the chip. All drop figures are estimates, because each SRAM is taken to draw 5 mW, its
 Liberty power at the core period plus 2.0 mW added.
@@ -142,8 +144,8 @@ top     M7,         x = 0.016 + 0.064 k from the   k = 0, 3, 6 and    2,736 of  
 ======= =========== ============================== ================== ========= ==========
 
 The counts and the audits (``make slice-audit`` and ``make top-audit``) are those of the
-``make signoff`` of commit ``1f98456``. Each audit reads the routed level and finds no
-wire of the level on a reserved track.
+slice's layout of release 1.1 and the top's of commit ``2da457c``. Each audit reads the
+routed level and finds no wire of the level on a reserved track.
 
 Both sets of reserved tracks are for the chip's global routes. The M7 tracks let a route
 cross the block from south to north anywhere, and the M6 tracks let it run east and west
@@ -156,22 +158,26 @@ of a minimum wire, which is what the top draws near its edges and beside the res
 tracks. M8 and M9 over the block hold its supply grid.
 
 The reserved M6 tracks are counted from each slice's own origin, so in the mirrored upper
-row the first one lies 0.016 um below the slice's north edge. The top uses none of them,
-because the slice abstract that it was built with covers the whole slice with one M6
-obstruction. The slice's own hand-off abstract does the same, since it serves the level
-that places the slice.
+row the first one lies 0.016 um below the slice's north edge. The slices sit on a 0.192 um
+grid in y, so in the top's coordinates every reserved M6 track lies on the kit's M6 grid
+(y = 0.016 + 0.064 k): at y = 14.992 + 0.192 k over the lower row and 258.704 - 0.192 k
+over the upper one. ``make level-checks`` checks each of the 4,144 against the top's M6
+tracks. The top uses none of them, because the slice abstract that it was built with
+covers the whole slice with one M6 obstruction. The slice's own hand-off abstract does the
+same, since it serves the level that places the slice.
 
 A chip route trial (``make chip-trial``) places the top in a small chip on its hand-off
-abstract and routes 16 nets over it on M7 and 24 nets to its pins on every edge. The
-global route has no overflow and the router leaves no marker, 15
-of the 16 nets cross on reserved tracks and every pin is reached. The net on the last
+abstract and routes 16 nets over it on M7, two nets east and west over a slice on the
+reserved M6 tracks, one over each row, and 24 nets to its pins on every edge. The global
+route has no overflow and the router leaves no marker, 15 of the 16 nets cross on reserved
+tracks (three of them with a jog on a reserved M6 track), both east-west nets run on a
+reserved M6 track over their row (y = 15.184 and 258.512), and every pin is reached. The net on the last
 reserved track, 0.176 um inside the east edge, is routed round the corner instead, which
 is a listed miss. Trials traced it to the chip's global router: the detour appears only
 where the top's east edge lies a few tens of nanometres past a boundary of the router's
 gcell grid (0.570 um in the trial), and with the top moved by one 0.192 um step the net
 runs straight up its track. A chip that uses the last reserved track should place the top
 so that its east edge does not fall just past a gcell boundary, or check that net's route.
-No route on the M6 tracks over a slice was tried.
 
 Clocks
 ------
@@ -192,42 +198,42 @@ of the top                                                              slice cl
 of the top
 ``core_clk``  M5    x = 54.684 on the slice's spine edge, which puts    the slice's own
 of a slice          the pins at x = 65.052, 193.788, 322.524 and        tree
-                    451.260, at y = 114.480 (lower row) and 159.408
+                    451.260, at y = 114.336 (lower row) and 159.360
                     (upper row)
 ============= ===== =================================================== ==================
 
-The insertion delays and skews at SS and FF are from ``make hier-timing`` in the
-``make signoff`` of commit ``1f98456``. It times both levels flat, each slice in its own
+The insertion delays and skews at SS and FF are from ``make hier-timing`` on commit
+``2da457c``, after the top's whole run 11. It times both levels flat, each slice in its own
 netlist and parasitics. An arrival is counted from the
 ``core_clk`` pin and taken midway between its early and late values, so that the 5%
 derates do not count as skew. The skew is the spread over all 44,989 register and SRAM
 clock pins of both levels. The TT column and the ``ahb_clk`` row are from the top's
-sign-off in the same run, top run 10, which times the slices by their Liberty views.
+sign-off, top run 11, which times the slices by their Liberty views.
 
 ================================================ ============ ============ ============
 Figure                                           SS           TT           FF
 ================================================ ============ ============ ============
-``core_clk``, mean arrival at the top's          403.3 ps     304.2 ps     248.9 ps
+``core_clk``, mean arrival at the top's          453.8 ps     326.8 ps     257.2 ps
 registers                                                     (estimate)
-``core_clk``, mean arrival in each slice         399.1 to                  249.7 to
-                                                 401.8 ps                  252.5 ps
-largest offset of a slice from the top's mean    4.2 ps                    3.6 ps
-skew through the hierarchy (limit 100 ps)        30.6 ps                   25.1 ps
-``ahb_clk``, mean arrival at its registers       213.8 ps     149.2 ps     114.8 ps
+``core_clk``, mean arrival in each slice         444.0 to                  256.2 to
+                                                 451.7 ps                  262.1 ps
+largest offset of a slice from the top's mean    9.8 ps                    5.0 ps
+skew through the hierarchy (limit 100 ps)        24.1 ps                   20.8 ps
+``ahb_clk``, mean arrival at its registers       198.1 ps     137.4 ps     105.3 ps
                                                  (estimate)   (estimate)   (estimate)
 ================================================ ============ ============ ============
 
-Hold across the slice boundary at FF is +18.1 ps out of a slice and +46.7 ps into one, in
+Hold across the slice boundary at FF is +18.3 ps out of a slice and +46.0 ps into one, in
 the same ``make hier-timing`` run.
 
-Release 1.1 brings the core clock to the top's registers 57 ps earlier at SS, 28 ps at TT
-and 12.5 ps at FF than release 1.0.2 (460.5, 332.0 and 261.4 ps), because the smaller top
-needs a smaller tree. A chip that clocks its interface registers by the pin arrival plus
+The layout with the slices on the 0.192 um grid brings the core clock to the top's
+registers 50.5 ps later at SS, 22.6 ps at TT and 8.3 ps at FF than release 1.1 (403.3,
+304.2 and 248.9 ps). A chip that clocks its interface registers by the pin arrival plus
 this insertion delay must take the new figures, which the committed timing models
 (``views/wls_top_*.lib``) carry.
 
 The slice's own tree, from its clock pin to its registers, has a mean arrival of 212.1 ps
-at SS, 155.5 ps at TT and 124.0 ps at FF, and a skew of 16.4 ps (slice run 11).
+at SS, 155.5 ps at TT and 124.0 ps at FF, and a skew of 16.4 ps (slice run 12).
 
 Port budgets
 ------------
@@ -263,11 +269,11 @@ mode, with no hold check. The constraints hold ``test_mode`` at 0 and ``scan_en`
 functional mode and both at 1 in shift mode, so a change of either is not timed and must
 be made while the clocks are stopped.
 
-Top run 10 met all budgets, with setup slack of +26.9 ps at SS and hold slack of +8.6 ps
+Top run 11 met all budgets, with setup slack of +55.3 ps at SS and hold slack of +5.8 ps
 at FF. Both are estimates, because that run times the slices by their Liberty views. The
-worst setup path is the link's ``link_seg_ready`` input into the sealer. The flat timing
-of ``make hier-timing`` gave +21.9 ps setup at SS and +8.6 ps hold at FF in the same
-``make signoff``. Only its paths through an SRAM are estimates.
+worst setup path runs from the tracker's free list to the sealer, and the worst hold path
+from ``scan_in[17]`` into a return buffer. The flat timing of ``make hier-timing`` gave
++21.9 ps setup at SS and +6.4 ps hold at FF on the same layout. Only its paths through an SRAM are estimates.
 
 Resets and bring-up
 -------------------
@@ -328,12 +334,12 @@ Chains   Flip-flops                                   Clock        Length
 19       register block, fabric side                  ``ahb_clk``  82
 ======== ============================================ ============ ================
 
-The lengths are those that the stitching reported in the layouts of the ``make signoff``
-of commit ``1f98456``. The four flip-flops of the two reset synchronizers are in no chain, and no
+The lengths are those that the stitching reported in the layouts of commit ``2da457c``
+(the slice's is release 1.1's). The four flip-flops of the two reset synchronizers are in no chain, and no
 chain ends on a synchronizer's first stage. Each flip-flop feeds the next from its
 inverted output, so a chain may invert the pattern. ``make scan-top`` traces the length
 and polarity of each chain from the netlist and shifts a pattern through all 20, and it
-passed in the ``make signoff`` of commit ``1f98456``.
+passed on the top of commit ``2da457c``.
 
 Shift mode holds the test pins as follows.
 
@@ -364,12 +370,12 @@ cycles. That run is simulated without cell delays, so glitch power is not counte
 =========================== ========= ================================================
 Item                        Power     Run
 =========================== ========= ================================================
-one slice                   23.11 mW  slice run 11
-its four SRAMs              19.95 mW  slice run 11
-whole block                 198.7 mW  top run 10, with each slice counted at 23.11 mW
+one slice                   23.11 mW  slice run 12
+its four SRAMs              19.95 mW  slice run 12
+whole block                 197.5 mW  top run 11, with each slice counted at 23.11 mW
 eight slices                184.9 mW  eight times the slice's figure
-the top's own cells         13.8 mW   whole block less the slices (14.9 mW in release
-                                      1.0.2)
+the top's own cells         12.6 mW   whole block less the slices (13.8 mW in release
+                                      1.1)
 =========================== ========= ================================================
 
 All figures here are estimates, because each SRAM is taken to draw 5 mW, its Liberty
@@ -381,7 +387,7 @@ Open items
 * The chip route trial fails on one of its 16 nets over the top, the one on the last
   reserved M7 track beside the east edge, which the chip's global router takes round the
   corner where the top's edge lies just past a gcell boundary. The abstract is not the
-  cause. No route on the reserved M6 tracks over a slice was tried.
+  cause.
 * Reachable mutants outside the watermark, release tracker and completion unit survive
   some of the mutation check's draws: turn mutants of the merge points, a swap of the two
   slices of each column by the sequencer's hash, state constants of the AHB slave,

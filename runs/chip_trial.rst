@@ -194,14 +194,49 @@ above ran with three threads on cores 12 to 14, each in a few seconds, on the ha
 abstract of the routed top of commit ``7d5f5a5`` (top DEF MD5 ``8156c15d``), whose layout
 the release 1.0.1 build reproduced.
 
+The reserved M6 tracks over the slices
+--------------------------------------
+
+The trial now has two nets that run east and west over a slice, ``across_0`` with both
+ports on the south die edge and ``across_1`` with both on the north edge, each on reserved
+M7 tracks 19.2 um apart (tracks 200 and 300, and 1,700 and 1,800). The chip's margin
+between each pair of ports is closed on M1 to M7 up to 1 um from each port, as a chip's
+own cells and wires would close it, so the only route runs into the top on one reserved
+M7 track, along a reserved M6 track over a slice of the row that the edge faces and out
+on the other. A pass is an M6 run clear of the abstract's M6 obstruction, over the
+intended row, that spans the closed part of the margin. A crossing net may now also jog
+between reserved M7 tracks on an open M6 track, since those tracks are the chip's.
+
+On release 1.1's abstract (``views/wls_top.lef`` of commit ``7fb41c1``) the reserved M6
+tracks lie a quarter pitch off the kit's M6 grid, because the slices sat on a 0.432 um
+grid in y (the top's level check fails all 4,144 of them, the first at y = 15.136 um over
+``u_slice0`` and y = 258.752 um over ``u_slice1``). The trial fails there::
+
+   global route: 61 gcell edges over capacity, overflow 61
+   router markers: 2
+     Short M6                                 2
+   across_0  south  none                   0.000      none
+   across_1  north  none                   0.000      none
+
+With the slices on a 0.192 um grid in y (commit ``aa70be1``), the abstract of the new
+routed top passes every net but ``cross_15``, which stays the listed miss above::
+
+   global route: 0 gcell edges over capacity, overflow 0
+   router markers: 0
+   cross_0   19.984    19.216 19.792              M6 jog at y 113.488
+   across_0  south  15.184 (south row)     18.188     none
+   across_1  north  258.512 (north row)    18.572     none
+
+``cross_0``, ``cross_1`` and ``cross_3`` now jog on a reserved M6 track near the spine
+edge of the lower row, and each still crosses the top on reserved M7 tracks. Both runs
+took four threads on cores 8 to 11, a few seconds each.
+
 Not checked
 -----------
 
 Only 24 of the top's 444 signal pins were routed to, and 16 of the 2,736 reserved tracks
-were used. The view stage of the release also opens the slices' own reserved M6 tracks
-over each slice (4,144 of them, every third M6 track of a slice), after the runs above.
-The trial, run again on that abstract, gave the same result as ``fixed``, but none of its
-nets uses M6 over a slice, so those tracks were not routed. The M7 design rule width alone, with M1 to M6 as first written, was not tried.
+were used, and 2 of the 4,144 reserved M6 tracks over the slices. The M7 design rule
+width alone, with M1 to M6 as first written, was not tried.
 The supply pins on M9, timing, antennas and the kit's own rule deck were not checked. The
 trial used one router; another may judge the slots and the design rule width
 differently.
