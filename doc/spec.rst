@@ -414,7 +414,7 @@ one every two cycles on one hot bucket. The rates are claimed for a link that ac
 every segment within 1,000 cycles of its transfer. With the 32 segments, a seal count of at
 least 33 keeps every segment busy for that round trip (each segment is held for its fill of
 S cycles as well, so 32 S must cover S + 1,000).
-The testbench's link model states the delay and seal count it uses.
+The testbench measures both rates at that point (section Verification).
 
 Backpressure depth
 ------------------
@@ -530,15 +530,17 @@ Top
 ~~~
 
 The die follows from the slice outline: four slices (4 x 118.692 um) with three 10 um
-channels and 10.7 um margins across, and two slices (2 x 99.36 um), a spine of 44.9 um
-and margins of about 15 um up, 525.312 x 273.780 um (1.92:1). The spine runs across the
-middle from y = 114.48 to 159.41 um. Four slices sit below it (R0, pins on their north
-edge) and four above it (MX, pins facing south), with channels of 10.0 to 10.5 um; the
-centre channel runs from x = 257.80 to 267.84 um. The sequencer and completion unit sit at the west
-end, the sealer and release tracker at the east end, and the register block in the spine
-above the centre channel, which carries the AHB, test, clock and reset wires from the
-south edge on M5 and M7. Channels hold no standard cells but buffers, with their taps
-placed by script.
+channels and 10.7 um margins across, and two slices (2 x 99.36 um), a spine of 45.0 um and
+margins of about 15 um up, 525.312 x 273.780 um (1.92:1). The spine runs across the middle
+from y = 114.34 to 159.36 um. Four slices sit below it (R0, pins on their north edge) and
+four above it (MX, pins facing south), with channels of 10.0 to 10.5 um; the centre
+channel runs from x = 257.80 to 267.84 um. The slices' corners sit on a 0.432 um grid in x
+(whole sites and M3 and M5 pitches) and on a 0.192 um grid in y (whole M4 and M6 pitches),
+so that their pins and the M6 tracks that they reserve for the chip fall on the top's
+tracks in both rows. The sequencer and completion unit sit at the west end, the sealer and
+release tracker at the east end, and the register block in the spine above the centre
+channel, which carries the AHB, test, clock and reset wires from the south edge on M5 and
+M7. Channels hold no standard cells but buffers, with their taps placed by script.
 
 The top has no east-west signal layer over the slices (M6 is the slices' own and M7 runs
 north-south), so every east-west wire passes through the spine. The wire budget for the
@@ -662,8 +664,9 @@ Size of the top
 ~~~~~~~~~~~~~~~
 
 The architecture plan gives the top as one figure, with no split by unit. Since release
-1.1 the top synthesizes to 31,831 cells, 8,665 of them flip-flops, and its final layout
-holds 39,941 cells without the slices, taps, row ends and fill. The synthesized count is
+1.1 the top synthesizes to 31,831 cells, 8,665 of them flip-flops. Its final layout, with
+the slices on the 0.192 um grid in y, holds 40,326 cells without the slices, taps, row
+ends and fill (39,941 in release 1.1). The synthesized count is
 0.99 times the top's locked 32,000 cells, inside the sign-off's bar of 1.5 times.
 Release 1.0.2 had 33,927 synthesized cells, 8,801 flip-flops and 44,381 placed cells.
 
@@ -677,34 +680,35 @@ flip-flops its fanout reaches, or else in the one unit that drives it, so the lo
 ``u_seal_track`` wrapper lands in the three units it joins. Buffers that feed only scan
 inputs are counted with scan, and cells that reach several units both ways are counted as
 shared. The added column holds the buffers that the layout inserted (hold, repair, port and
-tree buffers). ``make top-units`` remakes the table from the final layout; the figures
-here are from the top's final layout of commit ``1e25624`` (release 1.1).
+tree buffers). ``make top-units`` remakes the table from the final layout; the placed
+figures here are from the top's final layout of commit ``aa70be1``, whose RTL is that of
+release 1.1.
 
 ============================== ================================ ====== ===== ====== =====
 Unit                           Instances                        Synth. Flops Placed Added
 ============================== ================================ ====== ===== ====== =====
-sequencer                      ``u_sequencer``                  737    248   1,453  484
-dispatch                       ``u_dispatch``                   608    189   783    52
-completion unit                ``u_completion``                 429    126   601    99
-spine registers, reset fan-out ``wls_top`` itself,              1,438  209   1,414  789
+sequencer                      ``u_sequencer``                  737    248   1,452  488
+dispatch                       ``u_dispatch``                   608    189   785    55
+completion unit                ``u_completion``                 429    126   588    89
+spine registers, reset fan-out ``wls_top`` itself,              1,438  209   1,455  830
                                ``u_far_gate``
-return buffers                 ``g_return[0:7].u_buffer``       10,096 3,344 12,466 2,296
-merge points                   ``g_merge[0:3].u_stage``         178    20    221    6
-through FIFOs                  ``g_through[1:3].u_buffer``      4,159  1,281 4,491  315
-head stages                    ``g_head[0:3].*.u_stage``        1,047  252   1,152  106
-sealer                         ``u_seal_track.u_sealer``        3,938  803   4,767  638
-release tracker                ``u_seal_track.u_tracker``       3,229  1,159 3,706  156
-watermark                      ``u_seal_track.u_watermark``     3,710  629   3,944  133
+return buffers                 ``g_return[0:7].u_buffer``       10,096 3,344 12,916 2,752
+merge points                   ``g_merge[0:3].u_stage``         178    20    225    10
+through FIFOs                  ``g_through[1:3].u_buffer``      4,159  1,281 4,504  303
+head stages                    ``g_head[0:3].*.u_stage``        1,047  252   1,227  183
+sealer                         ``u_seal_track.u_sealer``        3,938  803   4,557  410
+release tracker                ``u_seal_track.u_tracker``       3,229  1,159 3,746  174
+watermark                      ``u_seal_track.u_watermark``     3,710  629   4,111  303
 wrapper of the three above     ``u_seal_track`` itself          377    0     0      0
-register block, core side      ``u_register_block.u_core_regs`` 1,560  323   1,740  94
+register block, core side      ``u_register_block.u_core_regs`` 1,560  323   1,733  82
                                and its four ``u_sync_*``
-AHB slave                      ``u_register_block.u_ahb_slave`` 191    78    249    50
-reset synchronizers            ``u_core_reset_sync``,           6      4     23     9
+AHB slave                      ``u_register_block.u_ahb_slave`` 191    78    259    60
+reset synchronizers            ``u_core_reset_sync``,           6      4     27     13
                                ``u_ahb_reset_sync``
-scan enable, chains, outputs                                    0      0     2,211  2,207
-clock trees                                                     0      0     493    493
-shared between units                                            0      0     227    131
-total                                                           31,703 8,665 39,941 8,058
+scan enable, chains, outputs                                    0      0     2,047  2,044
+clock trees                                                     0      0     456    456
+shared between units                                            0      0     238    145
+total                                                           31,703 8,665 40,326 8,397
 ============================== ================================ ====== ===== ====== =====
 
 Most of the flip-flops are storage that this specification describes, and the rest are
@@ -760,8 +764,9 @@ offsets, the adder and the 180 flip-flops of copies are gone, and 24 valid bits 
 fourth register of the edge value are new.
 
 The estimate for that change was 3,000 cells, from the head stages' rate. The unit now
-synthesizes to 3,710 cells for 629 flip-flops (5.9 a flip-flop) and places as 3,944, so it
-saved 2,621 synthesized and 2,818 placed cells, 87% and 94% of the estimate. The estimate
+synthesizes to 3,710 cells for 629 flip-flops (5.9 a flip-flop) and placed as 3,944 in
+release 1.1's layout (4,111 in the present one), so it saved 2,621 synthesized and 2,818
+placed cells, 87% and 94% of the estimate. The estimate
 took the head stages' 4.3 cells a flip-flop for the new unit, which needs 5.9. Both
 compare and select 20-bit values at about the same rate per flip-flop (34 compares for
 629 flip-flops here, 3 for 63 in a head stage), so the difference lies in the cells per
@@ -770,19 +775,19 @@ speed, which is the likely reason; the cause was not traced further. The flat sy
 whole top fell by less, from 33,927 to 31,831 cells, because the other units'
 counts move by a few hundred cells from one synthesis run to the next (the through FIFOs,
 whose RTL did not change, read 4,603 cells in release 1.0.2's run with the modules kept
-and 4,159 in this one). The placed top fell by 4,440 cells: 2,818 in the watermark, and
+and 4,159 in this one). The placed top of release 1.1 fell by 4,440 cells: 2,818 in the watermark, and
 outside it the layout added 1,805 fewer buffers than before (repair buffers fell from
 4,135 to 2,513 in all), most of them in the return buffers and on the spine.
 
-The layout adds 8,058 cells. Of its 4,330 hold buffers, 1,839 sit on scan chain links,
-1,816 in the return buffers and 347 behind the ``host_desc_data`` inputs, ahead of the
-sequencer's skid buffer. With the 97 port buffers there, they make most of the
-sequencer's growth. The 2,513 repair buffers are mostly in the top's own spine registers
-(789), the return buffers (480), the through FIFOs (315) and the sealer (267).
+The present layout adds 8,397 cells. Of its 4,428 hold buffers, 1,678 sit on scan chain
+links, 2,212 in the return buffers and 352 behind the ``host_desc_data`` inputs, ahead of
+the sequencer's skid buffer. With the 97 port buffers there, they make most of the
+sequencer's growth. The 2,781 repair buffers are mostly in the top's own spine registers
+(830), the return buffers (540), the through FIFOs (303) and the sealer (287).
 
 No function is padded or cut. The planned size of the top is corrected to about 32,000
 synthesized and 40,000 placed cells. With the eight routed slices of 19,812 cells each, the
-engine holds 198,437 placed cells without taps and fill, against the 216,000 planned.
+engine holds 198,822 placed cells without taps and fill, against the 216,000 planned.
 
 RTL freeze
 ----------
@@ -797,8 +802,11 @@ One change has been made since the freeze. Release 1.1 (commit ``1e25624``) rewr
 release tracker's watermark, because the size of the top by unit (section Size of the top)
 showed it at 8.3 synthesized cells a flip-flop against 4.3 in the head stages. Its ports,
 its six-cycle delay and its watermark inside the inputs' window are unchanged, and no
-other RTL file changed. From release 1.1 on the testbench is held fixed as well: a change
-of the RTL must pass the testbench of release 1.0.2 as it stands.
+other RTL file changed. From release 1.1 on the testbench is held fixed as well, but for
+its top module and scoreboard (``tb/wls_tb.sv`` and ``tb/wls_scoreboard.sv``), which
+changed after release 1.1 so that a segment may pack its records in any order that keeps
+each slice's own and the rates are measured at the rated link. A change of the RTL must
+pass the testbench as it stands.
 
 The outline is fixed with the RTL. It follows from the slice's 52% utilization, which
 the level checks measure as 51.77% on the routed slice:
@@ -808,9 +816,9 @@ Item                             Size
 ================================ ==================================================
 slice outline                    118.692 x 99.360 um (11,793 um2)
 channels between slices          10.044 um, all three in each row
-spine                            44.928 um, from y = 114.480 to 159.408 um
-margins                          10.368 um west, 10.044 um east, 15.120 um south,
-                                 15.012 um north
+spine                            45.024 um, from y = 114.336 to 159.360 um
+margins                          10.368 um west, 10.044 um east, 14.976 um south,
+                                 15.060 um north
 die                              525.312 x 273.780 um, 143,820 um2 (1.92:1)
 ================================ ==================================================
 
@@ -826,22 +834,38 @@ the reported dependency must name an earlier write to the same bucket, lie below
 record's own sequence number, and be at least the newest overlapping write of the same
 key that was not yet acknowledged. The watermark's delay to the slices is not fixed, so
 an entry that the watermark passed less than 256 cycles before a lookup counts as either
-live or dead. In a segment of several records, a record whose dependency the model cannot
-narrow down takes every earlier write of its bucket as a candidate, and the segment's CRC
-and dependency bound pick the one reported. No check depends on the pipeline's depth
+live or dead. A segment holds, for each slice, a prefix of that slice's pending records,
+in any order that keeps each slice's own records in order. The scoreboard accepts it when
+one such order gives its count, lowest, highest, dependency bound and CRC. It tries
+sequence order first, then orders within three inversions (pairs of records of two slices
+the other way round) of the arrival that the latency table predicts, then every order in
+which each slice keeps one latency of up to seven cycles beyond the table's. The CRC is
+linear in its state and in each record, so an order costs one product a record. The
+budget is 2^20 search steps a segment, and a segment that no order matches within it
+fails the run. In a segment of several records, a record whose dependency the model
+cannot narrow down takes every earlier write of its bucket as a candidate, and the
+segment's CRC and dependency bound pick the one reported. No check depends on the pipeline's depth
 beyond what this specification states (the latency table, D = 3 and the backpressure
-depth). The bench passes with the watermark reaching the slices one and two cycles later
-than now, and with one more register stage on the link segment port, whose latency figure
-then rises from 13 to 14 cycles.
+depth). The testbench of release 1.0.2 passed with the watermark reaching the slices one
+and two cycles later than now, and with one more register stage on the link segment port,
+whose latency figure then rises from 13 to 14 cycles; the present one was not run on
+those copies.
 
 ============================ =============================================================
 Run                          What it shows
 ============================ =============================================================
 ``test=workload_spread``     random and sequential granules at one descriptor a cycle,
-                             link acknowledging within 6 to 20 cycles; the spread rate
+                             seal count 1, link acknowledging within 6 to 20 cycles; then
+                             the rated point: seal count 33, consecutive granules of one
+                             block of 2,048, every segment acknowledged good exactly
+                             1,000 cycles after its transfer, ``link_seg_ready`` high,
+                             3,000 cycles of warm-up and a window of 30,000; the spread
+                             rate
 ``test=hot``                 one bucket: identical, appended and overlapping ranges,
-                             eleven tags in one bucket, malformed descriptors between;
-                             the hot rate
+                             eleven tags in one bucket, malformed descriptors between,
+                             seal count 16, link acknowledging within 100 to 400 cycles,
+                             with negative and duplicate acknowledgments; then the same
+                             at the rated point; the hot rate
 ``test=latency``             single descriptors to each slice at both slot parities, seal
                              count 1; the result latency
 ``test=registers``           every register, every ERROR case, sequence base while idle,
@@ -927,7 +951,12 @@ and ``test=backpressure`` checks that depth for every slice.
 The bench does not check how the records of different slices interleave on their way to
 the sealer. A record's arrival at a merge point moves with the engine's timing, which this
 specification leaves free, so the scoreboard accepts every interleaving that keeps each
-slice's own records in order. A change of the merge points' turn order, or of which slice
+slice's own records in order, between segments and, within the search above, inside a
+segment. The search follows the engine while its traffic keeps one pattern: with random
+granules at the rated point the arrival lies about 40 inversions from the predicted
+order, and a segment of 33 records of eight slices has about 10^25 orders, more than the
+CRC can tell apart. The rated spread phase therefore repeats one block of granules, and
+no run checks segments of several slices under random traffic. A change of the merge points' turn order, or of which slice
 of a column a hash value picks, therefore passes the bench, though by reading the
 RTL a port could show it under a stalled link; the mutation draws at seeds 3 to 6 met both kinds.
 
