@@ -57,6 +57,10 @@ slice sign-off, run 11     slice     signed   0 (+27.1) 0        +9.0      0    
 top sign-off, run 10       top       signed   0 (+26.9) 0        +8.6      --    0         6,242
 slice release run 1.1      slice     release  0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
 top release run 1.1        top       release  0 (+26.9) 0        +8.6      --    0         6,242
+slices on 0.192 um in y    top       routed   0 (+41.3) 0        +6.7      --    0 (rt)    see record
+0.192 um in y, checks      top       partial  0 (+55.3) 0        +5.8      --    0         6,289
+slice sign-off, run 12     slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+top sign-off, run 11       top       signed   0 (+55.3) 0        +5.8      --    0         6,289
 ========================== ========= ======== ========= ======== ========= ===== ========= ==========================
 
 Records:
@@ -96,6 +100,13 @@ Records:
 * ``watermark_1.1.rst``: the watermark rewrite of release 1.1, its comparison with the
   frozen unit, the inputs' window, the mutation draws and the top's layout before and
   after.
+* ``top_reserved_m6.rst``: the slices on a 0.192 um grid in y, so that their reserved M6
+  tracks lie on the top's M6 grid, with the level check that failed before.
+* ``testbench_rated.rst``: the scoreboard's search for a segment's packing order and both
+  rates measured at the rated link.
+* Main after release 1.1, on commit ``2da457c``: the excerpts ``wls_slice_signoff_run12.txt``
+  (on commit ``a97cf61``, testbench of release 1.1), ``wls_top_signoff_run11.txt``,
+  ``wls_slice_functions_2da457c.txt`` and ``own_checks_2da457c.txt``.
 * Release 1.1, all on commit ``1f98456``: the excerpts ``wls_slice_signoff_run11.txt``,
   ``wls_top_signoff_run10.txt``, ``wls_slice_release_1f98456.txt``,
   ``wls_top_release_1f98456.txt``, ``own_checks_1f98456.txt``, ``audits_1f98456.txt`` and

@@ -199,5 +199,7 @@ Check                           Result
 ``tests/run_bench.sh``          12 passed, 0 failed
 =============================== ================================================================
 
-The mutation check, gate-level simulation and the Poppy runs were not run on this
-testbench.
+In the top's whole run 11 on commit ``2da457c`` the gate-level runs passed and the
+mutation check caught 29 of 30 and 20 of 20 in control logic; the slice's function checks
+on the same commit passed gate level and caught 30 of 30 and 18 of 20. The review draws
+at further seeds and the Poppy runs were not repeated on this testbench.

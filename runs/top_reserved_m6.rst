@@ -64,8 +64,9 @@ chip trial, east-west nets over a slice   not tried        2 of 2
 
 The setup and hold figures of the new layout are from a sign-off run of the layout and
 timing checks alone (``--only``, 14 checks passed) on commit ``aa70be1``, and its DRC,
-LVS, equivalence, RTL and crossing checks passed in a second such run; the top's whole
-run follows in the run table. The worst hold path at FF is a scan input
+LVS, equivalence, RTL and crossing checks passed in a second such run. The top's whole
+run 11 on commit ``2da457c``, with the new testbench, ended SIGNOFF PASS with the same
+slack. The worst hold path at FF is a scan input
 (``scan_in[17]``) into a return buffer, and the worst setup path at SS runs from the
 tracker's free-list head to the sealer's filling generation. The 385 more placed
 cells are repair and hold buffers: placement moved with the pins and the spine's rows, and

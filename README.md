@@ -10,6 +10,38 @@ SRAMs.
 
 ![Routed top: eight slices around the central spine](doc/images/wls_top_routed.png)
 
+## State of main
+
+Main holds release 1.1 with three changes, none of them in the RTL. The slices now sit
+on a 0.192 um grid in y, so that every M6 track that a slice reserves for the chip lies
+on the kit's M6 track grid in the top's coordinates (`runs/top_reserved_m6.rst`). The
+testbench's scoreboard accepts a segment whose records of several slices are packed in
+any order that keeps each slice's own, and both rates are measured at the rated link
+(`runs/testbench_rated.rst`). The documents state the rated seal count (33), what the
+counters count, the watermark's lag behind the link's acknowledgments and several
+timing details that a port-level checker needs. The slice's layout is untouched (DEF
+`04787966`, GDS `668dac62`), and the top was laid out again with the same scripts.
+
+The figures below come from commit `2da457c`, built in place (not from a clean checkout)
+with the threads pinned. The top's layout inputs are those of commit `aa70be1`, and its
+final DEF and GDS have the checksums `ea8fb9fe` and `7bebed4b`.
+
+* The top's whole run (run 11) ends **SIGNOFF PASS** with 30 checks passed, the lock
+  check among them, on the new testbench.
+* The slice's whole run (run 12, commit `a97cf61`) ends **SIGNOFF PASS** with 29 checks
+  passed. It ran on the testbench of release 1.1, before the testbench change landed.
+  Its function checks then ran again on the new testbench with `--only`: bench,
+  coverage, gatesim, power (22.9 mW) and IR passed, and the mutation check caught 30 of
+  30 and 18 of 20 in control logic. The goals check, which takes the die area from the
+  placement check, passed in a second run with placement
+  (`runs/wls_slice_functions_2da457c.txt`).
+* The own checks passed on the same build: level checks, flat timing and skew, the top's
+  static drop, scan, the four-state reset check, both audits and their broken copies,
+  the watermark's window, and its lag with the lag's broken copy. The chip route trial
+  fails on one net only, as before (`runs/own_checks_2da457c.txt`).
+* No `make signoff` from a clean checkout and no `--release` run was made for these
+  changes, so release 1.1 (below) stays the last release.
+
 ## Release 1.1
 
 Release 1.1 is commit `1f98456`. Both levels are **signed off**, and `signoff/pending` is
@@ -42,27 +74,31 @@ it are in `doc/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +26.9 ps; flat hierarchy +21.9 ps | slice run 11; top run 10; `make hier-timing` |
-| Hold at FF | slack >= 0 | slice +9.0 ps; top +8.6 ps; flat hierarchy +8.6 ps | same runs |
-| Fabric clock | 2.5 ns | met | top run 10 |
-| Spread rate | >= 995 per 1,000 cycles | 1000.0 | bench `test=workload_spread` |
-| Hot-bucket rate | >= 499.5 per 1,000 cycles | 500.0 | bench `test=hot` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +55.3 ps; flat hierarchy +21.9 ps | slice run 12; top run 11; `make hier-timing` |
+| Hold at FF | slack >= 0 | slice +9.0 ps; top +5.8 ps; flat hierarchy +6.4 ps | same runs |
+| Fabric clock | 2.5 ns | met | top run 11 |
+| Spread rate | >= 995 per 1,000 cycles | 1000.0 at the rated point: SEAL_COUNT 33, `link_seg_ready` high, every segment acknowledged good exactly 1,000 cycles after its transfer, 30,000 cycles counted after 3,000 of warm-up (1000.0 at SEAL_COUNT 1 with a link of 6 to 20 cycles) | bench `test=workload_spread`, rated phase; top run 11 |
+| Hot-bucket rate | >= 499.5 per 1,000 cycles | 500.2 at the same rated point (500.0 at SEAL_COUNT 16 with a link of 100 to 400 cycles and negative and duplicate acknowledgments) | bench `test=hot`, rated phase; top run 11 |
 | Result latency | <= 14 cycles | 13 | bench `test=latency` |
-| Core clock skew through the hierarchy | <= 100 ps | 30.6 ps at SS and 25.1 ps at FF over all 44,989 register and SRAM clock pins of both levels | `make hier-timing` |
-| Top tree aligned to the slices (plan) | within 20 ps | every slice within 4.2 ps of the top's registers at SS and 3.6 ps at FF; hold across the boundary +18.1 ps out of a slice, +46.7 ps into one at FF | `make hier-timing` |
+| Core clock skew through the hierarchy | <= 100 ps | 24.1 ps at SS and 20.8 ps at FF over all 44,989 register and SRAM clock pins of both levels | `make hier-timing` |
+| Top tree aligned to the slices (plan) | within 20 ps | every slice within 9.8 ps of the top's registers at SS and 5.0 ps at FF; hold across the boundary +18.3 ps out of a slice, +46.0 ps into one at FF | `make hier-timing` |
 | SLVT share per level | <= 35% | 0% at both levels (no SLVT cell is used) | `make level-checks` |
 | Slice utilization (plan's definition) | 52% | 51.77% routed | `make level-checks` |
 | Outline | near 2:1, channels <= 12 um | 525.312 x 273.780 um (1.92:1, 143,820 um2), channels 10.044 um, slice pins on the spine edge only | `make level-checks`; goals in both runs |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.31% (VDD) and 0.36% (VSS); top 1.80% and 1.94%; the own analysis of the top reads 0.65% and 0.67% | slice run 11; top run 10; `make top-ir` |
-| Size | about 216,000 placed cells | 8 x 19,812 (slice) + 39,941 (top) = 198,437 without taps and fill; the top's split by unit is in the specification, section Size | `make level-checks`, `make top-units` |
-| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Review draws of the top at seeds 3 to 6: 26, 26, 27 and 25 of 30, the last under the bar (`runs/watermark_1.1.rst`) | slice run 11; top run 10; `--only mutants` on the RTL of `1e25624` |
-| Power at the bench's workload (TT) | none | slice 23.1 mW each; top 198.7 mW with the eight slices, of which the top's own logic 13.8 mW | slice run 11; top run 10 |
+| Reserved M6 tracks over the slices on the kit's grid | every one (statement of work, manufacturability rules) | 4,144 of 4,144 (518 a slice) on the top's M6 tracks; the chip trial routes one net east and west over a slice of each row on them | `make level-checks`; `make chip-trial` |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.31% (VDD) and 0.36% (VSS); top 1.81% and 1.96%; the own analysis of the top reads 0.65% and 0.64% | slice run 12; top run 11; `make top-ir` |
+| Size | about 216,000 placed cells | 8 x 19,812 (slice) + 40,326 (top) = 198,822 without taps and fill; the top's split by unit is in the specification, section Size | `make level-checks`, `make top-units` |
+| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Review draws of the top at seeds 3 to 6 on release 1.1's testbench: 26, 26, 27 and 25 of 30, the last under the bar (`runs/watermark_1.1.rst`) | slice: `--only mutants` on the new testbench; top run 11 |
+| Power at the bench's workload (TT) | none | slice 23.1 mW each; top 197.5 mW with the eight slices, of which the top's own logic 12.6 mW, on the workload run with its rated phase | slice run 12; top run 11 |
 | Router markers at the end of the top's detailed route | none | 0 | top route stage (`build/wls_top/logs/6_route.log`) |
-| Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets; `runs/audits_1f98456.txt` |
+| Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets |
 
-The run excerpts are `runs/wls_slice_signoff_run11.txt`, `runs/wls_top_signoff_run10.txt`,
-`runs/wls_slice_release_1f98456.txt`, `runs/wls_top_release_1f98456.txt`,
-`runs/own_checks_1f98456.txt`, `runs/audits_1f98456.txt` and `runs/make_signoff_1f98456.txt`.
+The run excerpts of main are `runs/wls_slice_signoff_run12.txt`,
+`runs/wls_top_signoff_run11.txt`, `runs/wls_slice_functions_2da457c.txt` and
+`runs/own_checks_2da457c.txt`. Those of release 1.1 are `runs/wls_slice_signoff_run11.txt`,
+`runs/wls_top_signoff_run10.txt`, `runs/wls_slice_release_1f98456.txt`,
+`runs/wls_top_release_1f98456.txt`, `runs/own_checks_1f98456.txt`,
+`runs/audits_1f98456.txt` and `runs/make_signoff_1f98456.txt`.
 
 ## Hand-off
 
@@ -81,7 +117,7 @@ netlists, parasitics and constraints stay build products.
 | Folder | Contents |
 |---|---|
 | `gds/` | the top merged with the slices' and cells' layouts; the slice |
-| `lef/` | abstracts of the slice and the top; the top's closes M1 to M6 but for a slot at each pin, leaves every third M7 track open for the chip's routes, and has its VDD and VSS pins on M9 under the bumps |
+| `lef/` | abstracts of the slice and the top; the top's closes M1 to M6 but for a slot at each pin and the slices' reserved M6 tracks, which it leaves open over each slice, leaves every third M7 track open for the chip's routes, and has its VDD and VSS pins on M9 under the bumps |
 | `lib/` | timing models of both levels at SS, FF and TT, each corner written in a session of its own from constraints without driving cells |
 | `netlist/` | final netlists without and with taps and fill |
 | `spef/` | the extraction of each level; the kit has one set of RC rules, which serves every corner |
@@ -124,8 +160,24 @@ Closed:
   is rows W1 to W5 of the design review; W2 corrected the interface description's
   outcome for an acknowledgment in the transfer cycle, which `make tracker-ack` tests.
 * Both levels from synthesis to GDS with the rule set and a clean audit, and both whole
-  sign-off runs and both `--release` runs passing on one commit, from a clean checkout.
-  Their figures are recorded in `runs/signoff.csv`.
+  sign-off runs and both `--release` runs passing on one commit, from a clean checkout
+  (release 1.1). On main, the top's whole run 11 passes on the new floorplan and
+  testbench; their figures are recorded in `runs/signoff.csv`.
+* The reserved M6 tracks over the slices (`runs/top_reserved_m6.rst`): the slices sit on
+  a 0.192 um grid in y, so all 4,144 lie on the kit's M6 track grid in the top's
+  coordinates. `make level-checks` checks each one against the top's tracks and failed
+  on the floorplan of release 1.1 (every track a quarter pitch off). The chip trial routes
+  a net east and west on a reserved M6 track over a slice of each row, which failed on
+  release 1.1's abstract (61 gcell edges over capacity, two M6 shorts).
+* The rates at the rated link (`runs/testbench_rated.rst`): both are measured at SEAL_COUNT
+  33 with every segment acknowledged 1,000 cycles after its transfer, with every record
+  checked. The scoreboard accepts a segment in any packing order that keeps each slice's
+  own records in order, found by a search with a budget of 2^20 steps a segment, and a
+  segment that it cannot match fails the run. The rated spread phase failed on the old
+  scoreboard at its first segment.
+* The watermark's lag behind the link port, 15 cycles for slices 0 to 3 and 14 for slices
+  4 to 7, stated in the specification and checked in every cycle of the twelve runs by
+  `make watermark-lag`, which fails with bounds of 12 and 11.
 * The top's supply grid, whose M8 straps stand every 5.4 um over the whole die.
 * The slices' clock feed, balanced against the top's registers at FF and SS.
 * The slice abstract's pin band, which the top's router reaches with no marker.
@@ -151,12 +203,13 @@ Closed:
   testbench and the credit-depth mutant are caught. Every mutant that the top's draws at
   seeds 3 to 6 placed in the watermark, the release tracker or the completion unit is
   caught or listed with its reason in the specification, section Verification. It is
-  locked from release 1.1 on and passed unchanged on the new watermark.
+  locked from release 1.1 on and passed unchanged on the new watermark. After release 1.1
+  only its top module and scoreboard changed, for the rated point.
 
 Open, and weaknesses:
 
 * The chip route trial on the top's abstract (`make chip-trial`) fails on one of its 16
-  nets over the top: the net on the last open M7 track, 0.176 um inside the east edge, is
+  nets over the top (its two east-west nets over the slices pass): the net on the last open M7 track, 0.176 um inside the east edge, is
   globally routed round the corner. Trials traced this to the chip's global router, not
   the abstract: the detour appears only where the top's east edge lies a few tens of
   nanometres past a gcell boundary, and moving the top by one 0.192 um step routes the
@@ -165,8 +218,9 @@ Open, and weaknesses:
   bar (control 16 of 20 passes); the sign-off's draw at the default seed passes both bars.
   Its five survivors are outside the watermark: a read-data constant of the AHB slave,
   the placement's changed bits (a listed kind), two entries of a slice's unreleased list
-  that load at the wrong time, and a merge point's turn. The testbench is locked, so none
-  of them gets a test in this release (`runs/watermark_1.1.rst`).
+  that load at the wrong time, and a merge point's turn. The testbench was locked, so none
+  of them got a test in that release (`runs/watermark_1.1.rst`), and the draws were not
+  repeated on the new testbench.
 * Reachable survivors outside the watermark, tracker and completion unit are not answered
   with a test (`runs/testbench_1.0.2.rst`, `runs/watermark_1.1.rst`): turn mutants of the
   merge points (every draw at seeds 3 to 6), gate enables and clocks of the slices'
@@ -177,18 +231,32 @@ Open, and weaknesses:
   slices interleave at the merge points, and the scoreboard accepts every interleaving
   that keeps each slice's own records in order. The reasons given for the survivors that
   no port can show rest on reading the RTL.
+* The scoreboard's search for a segment's packing order follows the engine only while its
+  traffic keeps one timing pattern. At the rated point it tried plain increasing granules
+  (failing at the first block of 2,048, where the rotation over the slices turns) and
+  random granules with and without idle cycles (failing at the first segment), so the
+  rated spread phase repeats one block of 2,048 granules. Segments that pack several
+  slices' records under random traffic are therefore not checked by any run, and a
+  single wrong segment passes the search with odds of about 1.6 x 10^-4
+  (`runs/testbench_rated.rst`).
+* The slice's last whole run (run 12) ran on the testbench of release 1.1. Its function
+  checks (bench, coverage, mutants, gatesim, power, IR and goals) ran again on the new
+  testbench with `--only`, not as a whole run.
+* No `make signoff` from a clean checkout and no `--release` run was made after the
+  changes since release 1.1.
 * DRC review draws covered 85 of the slice's 120 windows and 557 of the top's
   1,484; the rest were not drawn (`runs/review_draws_1.0.1.rst`).
-* The bench's runs take 58 s together by the sign-off command's bench check on a clean
-  clone of commit `11a7269` with the machine otherwise idle, and 70 s in top run 10 beside
-  that run's other checks (68 s in release 1.0.2's top run 9), over the 40 s guide, which
+* The bench's runs take 56 s together in top run 11 beside that run's other checks (52 s
+  in a bench check alone on three cores, and 70 s in release 1.1's top run 10), over the
+  40 s guide; the rated phases add about 5 s, which
   makes gatesim and mutants slow. The crossing run sets it (about 809,000 cycles):
   checking every bucket for both kinds of age fault takes three steps of the ages,
   3 x 2^18 sequence numbers of real progress at one a cycle.
 * `make ci` took 2,246 s (37.4 minutes) through `.ci/run` on a clean clone of commit
-  `8996ffb` with an empty HOME and the machine otherwise idle, over its 20-minute aim (the
-  landing of release 1.0.2's records passed in 2,241 s). Release 1.1 adds the watermark's
-  comparison and the tracker's test, a few seconds each. The top's function check sets it: its
+  `8996ffb` with an empty HOME and the machine otherwise idle, over its 20-minute aim, and
+  the landing of release 1.1's records passed CI in 1,904 s. The new testbench's rated
+  phases lengthen every bench run that the mutation checks repeat; CI was not timed
+  on it here. The top's function check sets it: its
   bench built and ran by 707 s, its coverage by 729 s, and its mutation check, which
   repeats the bench's runs for each of 50 mutants, took the remaining 1,515 s. The slice's
   ended at 1,335 s; every other step took about a minute.
@@ -215,8 +283,8 @@ tracker's own tests with their broken copies, side by side on pinned cores.
 | `make top-final`, `make top-signoff` | top to GDS, and its whole sign-off |
 | `make hier-timing`, `make level-checks`, `make top-ir` | the project's own checks across the hierarchy |
 | `make top-units` | the top's cells by unit, synthesized and placed |
-| `make watermark-compare`, `make watermark-window`, `make tracker-ack` | the watermark against the frozen unit of release 1.0.2, its inputs' window in the testbench's runs, and the tracker's acknowledgments around the transfer cycle; each has a `-broken` target that must fail |
-| `make handoff`, `make chip-trial` | the hand-off views, and the chip route trial on the top's abstract |
+| `make watermark-compare`, `make watermark-window`, `make watermark-lag`, `make tracker-ack` | the watermark against the frozen unit of release 1.0.2, its inputs' window and the slices' lag behind the link port in the testbench's runs, and the tracker's acknowledgments around the transfer cycle; each has a `-broken` target that must fail |
+| `make handoff`, `make chip-trial` | the hand-off views, and the chip route trial on the top's abstract (`CHIP_TRIAL_LEF` names another abstract) |
 | `make views` | copies the built release views into `views/` after a layout change |
 | `make signoff` | every level rebuilt, signed off, checked and handed off (outside CI); the steps run side by side on pinned cores, each with its log in `build/steps/` |
 | `make model` | protocol models (outside CI) |
