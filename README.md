@@ -254,9 +254,10 @@ Open, and weaknesses:
   3 x 2^18 sequence numbers of real progress at one a cycle.
 * `make ci` took 2,246 s (37.4 minutes) through `.ci/run` on a clean clone of commit
   `8996ffb` with an empty HOME and the machine otherwise idle, over its 20-minute aim, and
-  the landing of release 1.1's records passed CI in 1,904 s. The new testbench's rated
-  phases lengthen every bench run that the mutation checks repeat; CI was not timed
-  on it here. The top's function check sets it: its
+  the landing of release 1.1's records passed CI in 1,904 s. On the new testbench,
+  `.ci/run` on a clean clone of commit `b60baff` with an empty HOME passed all 12 steps in
+  1,892 s (31.5 minutes), with the machine otherwise idle. At commit `8996ffb` the top's
+  function check set it: its
   bench built and ran by 707 s, its coverage by 729 s, and its mutation check, which
   repeats the bench's runs for each of 50 mutants, took the remaining 1,515 s. The slice's
   ended at 1,335 s; every other step took about a minute.
