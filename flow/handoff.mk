@@ -84,6 +84,9 @@ $(HANDOFF_OUT)/lef/wls_top.lef: $(TOP_FINAL)/wls_top.gds $(SLICE_FINAL)/wls_slic
 	$(call view_header,$@,#,)
 	$(call handoff_origin,top-final: abstract of the routed top by flow/scripts/handoff_views.tcl)
 
+# The top's level checks read the abstract's M6 corridors
+level-checks-top: $(HANDOFF_OUT)/lef/wls_top.lef
+
 # Timing models, one corner a session, from constraints without driving cells
 $(HANDOFF_OUT)/lib/wls_slice_%.lib: $(SLICE_FINAL)/wls_slice_$$(slice_corner_$$*).lib
 	mkdir -p $(@D) && cp $< $@ && $(call view_header,$@,/*,*/)

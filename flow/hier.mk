@@ -34,7 +34,8 @@ $(HIER_TIMING_TARGETS): hier-timing-%:
 	$(call RUN_PNR,flow/scripts/hier_timing.tcl,$(HIER_OUT)/flat_$*.log)
 	@cat $(HIER_OUT)/flat_$*.txt
 
-# SLVT share, slice utilization, outline, channels and pin sides of each routed level
+# SLVT share, slice utilization, outline, channels and pin sides of each routed level, and
+# at the top the slices' reserved M6 tracks: on its grid, and open in its hand-off abstract
 LEVEL_CELL_LEFS := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 level-checks: $(LEVEL_CHECK_TARGETS)
 level-checks-slice: LEVEL_LEFS = $(KIT_TECH_LEF) $(LEVEL_CELL_LEFS) $(KIT_SRAM_LEF)
@@ -42,9 +43,11 @@ level-checks-slice: LEVEL_DEF = $(SLICE_FINAL)/wls_slice.def
 level-checks-top: LEVEL_LEFS = $(KIT_TECH_LEF) $(LEVEL_CELL_LEFS) $(SLICE_ABSTRACT_LEF)
 level-checks-top: LEVEL_DEF = $(TOP_FINAL)/wls_top.def
 level-checks-top: LEVEL_SLICE_DEF = $(SLICE_FINAL)/wls_slice.def
+level-checks-top: LEVEL_TOP_ABSTRACT = $(HANDOFF_OUT)/lef/wls_top.lef
 $(LEVEL_CHECK_TARGETS): level-checks-%:
 	mkdir -p $(HIER_OUT)
 	FLOW_SCRIPTS=flow/scripts HIER_OUT=$(HIER_OUT) LEVEL=$* LEVEL_LEFS="$(LEVEL_LEFS)" LEVEL_DEF=$(LEVEL_DEF) LEVEL_SLICE_DEF=$(LEVEL_SLICE_DEF) \
+	LEVEL_TOP_ABSTRACT=$(LEVEL_TOP_ABSTRACT) \
 	$(call RUN_PNR,flow/scripts/level_checks.tcl,$(HIER_OUT)/level_$*.log)
 	@cat $(HIER_OUT)/level_$*.txt
 
@@ -101,6 +104,7 @@ signoff-step-scan-slice: signoff-step-xcheck-slice
 signoff-step-xcheck-top: signoff-step-xcheck-slice signoff-step-top-layout
 signoff-step-scan-top: signoff-step-scan-slice signoff-step-top-layout
 signoff-step-top-audit-broken signoff-step-level-checks signoff-step-handoff: signoff-step-top-layout
+signoff-step-level-checks: signoff-step-handoff
 signoff-step-top-ir: signoff-step-slice-signoff signoff-step-top-layout
 signoff-step-hier-timing: signoff-step-top-signoff
 

@@ -120,10 +120,15 @@ if {$view eq "lef"} {
   # Open corridors of M6 over the slices
   # Every third M6 track of a slice, counted from the slice's lower edge, is kept
   # free for the chip as well. The slice abstract closes M6, so the top has no M6 over
-  # a slice but the via pads on the slice's supply stripes.
+  # a slice but the via pads on the slice's supply stripes. A corridor is the track's
+  # centre plus and less a minimum wire's half width and spacing, across the slice and
+  # on past both of its ends by as much, so that a wire along the whole slice keeps its
+  # spacing. A slice's outermost track lies a quarter pitch inside its edge, so its
+  # corridor reaches past that edge into the top's margin, and is open there too.
   set m6 [$tech findLayer M6]
   set m6_pitch [expr {round([$m6 getPitch])}]
   set m6_half [expr {[$m6 getWidth] / 2}]
+  set m6_reach [expr {$m6_pitch - $m6_half}]
   set channel [open $::env(HANDOFF_SLICE_DEF)]
   set slice_def [read $channel]
   close $channel
@@ -140,29 +145,30 @@ if {$view eq "lef"} {
     }
     lappend slices [list [$inst getName] $orient [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  set m6_corridors 0
-  set m6_slice_rects {}
+  # Corridors as {x1 y1 x2 y2}
+  set m6_corridors {}
   foreach slice $slices {
     lassign $slice name orient x1 y1 x2 y2
-    set opens {}
     for {set track 0} {$track < $count} {incr track 3} {
       set local [expr {$first + $track * $step}]
       set centre [expr {$orient eq "R0" ? $y1 + $local : $y2 - $local}]
-      lappend opens [list [expr {max($y1, $centre - $m6_pitch + $m6_half)}] \
-        [expr {min($y2, $centre + $m6_pitch - $m6_half)}]]
-      incr m6_corridors
+      lappend m6_corridors [list [expr {$x1 - $m6_reach}] [expr {$centre - $m6_reach}] \
+        [expr {$x2 + $m6_reach}] [expr {$centre + $m6_reach}]]
     }
-    foreach piece [interval_minus [list [list $y1 $y2]] $opens] {
-      lappend m6_slice_rects [list $x1 [lindex $piece 0] $x2 [lindex $piece 1]]
+  }
+  foreach corridor $m6_corridors {
+    lassign $corridor x1 y1 x2 y2
+    if {$x1 < 0 || $y1 < 0 || $x2 > [$die xMax] || $y2 > [$die yMax]} {
+      error "an M6 corridor at y [ord::dbu_to_microns [expr {($y1 + $y2) / 2}]] um reaches past the die"
     }
   }
 
-  # Whether a box of the top reaches into an open M6 corridor over a slice
-  proc in_m6_corridor {box slices first step pitch half} {
+  # Whether a box of the top reaches into an open M6 corridor, by the track index
+  proc in_m6_corridor {box slices first count step reach} {
     lassign $box bx1 by1 bx2 by2
     foreach slice $slices {
       lassign $slice name orient x1 y1 x2 y2
-      if {$bx2 <= $x1 || $bx1 >= $x2 || $by2 <= $y1 || $by1 >= $y2} continue
+      if {$bx2 <= $x1 - $reach || $bx1 >= $x2 + $reach} continue
       if {$orient eq "R0"} {
         set low [expr {$by1 - $y1}]
         set high [expr {$by2 - $y1}]
@@ -170,9 +176,10 @@ if {$view eq "lef"} {
         set low [expr {$y2 - $by2}]
         set high [expr {$y2 - $by1}]
       }
-      set reach [expr {$pitch - $half}]
-      set lowest [expr {int(ceil(double($low - $reach - $first + 1) / (3 * $step)))}]
-      set centre [expr {$first + max($lowest, 0) * 3 * $step}]
+      # The lowest reserved track whose corridor ends above the box's low edge
+      set index [expr {max(0, int(floor(double($low - $reach - $first) / (3 * $step))) + 1)}]
+      if {3 * $index >= $count} continue
+      set centre [expr {$first + $index * 3 * $step}]
       if {$centre - $reach < $high && $centre + $reach > $low} {
         return 1
       }
@@ -188,10 +195,32 @@ if {$view eq "lef"} {
           if {[$part getTechLayer] ne $m6} continue
           incr m6_shapes
           set corners [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
-          if {[in_m6_corridor $corners $slices $first $step $m6_pitch $m6_half]} {
+          if {[in_m6_corridor $corners $slices $first $count $step $m6_reach]} {
             error "[$net getName] M6 shape at [lmap value $corners {ord::dbu_to_microns $value}] lies in an open track of a slice"
           }
         }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          error "[$net getName] has a via without a technology via, which the corridor check does not read"
+        }
+        set reaches_m6 [expr {[[$via getTopLayer] getName] eq "M6" || [[$via getBottomLayer] getName] eq "M6"}]
+        if {!$reaches_m6} continue
+      } elseif {[$shape getTechLayer] ne $m6} {
+        continue
+      }
+      incr m6_shapes
+      set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[in_m6_corridor $corners $slices $first $count $step $m6_reach]} {
+        error "[$net getName] M6 wire at [lmap value $corners {ord::dbu_to_microns $value}] lies in an open track of a slice"
       }
     }
   }
@@ -264,25 +293,27 @@ if {$view eq "lef"} {
     dict set closed $name $rects
   }
 
-  # M6 over the slices: stripes between the open tracks
+  # M6: closed but for the corridors
+  # Columns between the corridors' ends, each closed in y less the corridors that
+  # span it
   if {[llength [dict get $closed M6]] != 1} {
     error "M6 pins on an edge of the top are not drawn in the abstract"
   }
   set edges [list 0 $width]
-  foreach slice $slices {
-    lappend edges [lindex $slice 2] [lindex $slice 4]
+  foreach corridor $m6_corridors {
+    lappend edges [lindex $corridor 0] [lindex $corridor 2]
   }
   set edges [lsort -integer -unique $edges]
-  set m6_rects $m6_slice_rects
+  set m6_rects {}
   foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
-    set covered {}
-    foreach slice $slices {
-      lassign $slice name orient x1 y1 x2 y2
+    set opens {}
+    foreach corridor $m6_corridors {
+      lassign $corridor x1 y1 x2 y2
       if {$x1 <= $left && $right <= $x2} {
-        lappend covered [list $y1 $y2]
+        lappend opens [list $y1 $y2]
       }
     }
-    foreach piece [interval_minus [list [list 0 $height]] $covered] {
+    foreach piece [interval_minus [list [list 0 $height]] $opens] {
       lappend m6_rects [list $left [lindex $piece 0] $right [lindex $piece 1]]
     }
   }
@@ -425,7 +456,7 @@ if {$view eq "lef"} {
   close $channel
   file delete $raw
   puts "handoff: M7 open tracks [llength $corridors], M7 shapes of the top clear of them $m7_shapes"
-  puts "handoff: M6 open tracks over the slices $m6_corridors, M6 shapes of the top clear of them $m6_shapes"
+  puts "handoff: M6 open tracks over the slices [llength $m6_corridors], M6 shapes of the top clear of them $m6_shapes"
   puts "handoff: pin slots [join [lmap key [lsort [dict keys $slots]] {format "%s %d" $key [llength [dict get $slots $key]]}] {, }]"
   puts "handoff: supply pins VDD [llength [dict get $supply_ports VDD]], VSS [llength [dict get $supply_ports VSS]] M9 pieces under the bumps"
 }

@@ -45,7 +45,7 @@ proc microns {dbu_value} {
 # Layout
 set inputs [concat $::env(LEVEL_LEFS) $::env(LEVEL_DEF)]
 if {$level eq "top"} {
-  lappend inputs $::env(LEVEL_SLICE_DEF)
+  lappend inputs $::env(LEVEL_SLICE_DEF) $::env(LEVEL_TOP_ABSTRACT)
 }
 foreach file $inputs {
   if {![file readable $file] || [file size $file] == 0} {
@@ -282,6 +282,141 @@ if {$level eq "slice"} {
     figure reserved_m6_tracks_per_slice [llength $centres]
     figure reserved_m6_tracks_off_grid $off_grid
     puts "level_checks: $checked reserved M6 tracks of the slices checked against the top's M6 grid"
+  }
+
+  # Reserved M6 tracks open in the top's abstract
+  # A chip routed on the hand-off abstract can use a reserved track only where the
+  # abstract's M6 obstruction leaves its corridor free: the track's centre plus and
+  # less a minimum wire's half width and spacing, across the slice and on past both
+  # of its ends by as much. Each corridor is checked against every M6 obstruction of
+  # the abstract, over the slice and at its two ends apart.
+  section reserved_corridors {
+    if {![info exists centres] || ![llength $centres]} {
+      error "the reserved M6 tracks of the slice were not read"
+    }
+    set m6 [[ord::get_db_tech] findLayer M6]
+    set reach [expr {round([$m6 getPitch]) - [$m6 getWidth] / 2}]
+    set units [$block getDbUnitsPerMicron]
+    set channel [open $::env(LEVEL_TOP_ABSTRACT)]
+    set lines [split [read $channel] \n]
+    close $channel
+    # M6 obstructions by column, each column's y intervals sorted and merged
+    set in_macro 0
+    set in_obs 0
+    set layer ""
+    set rects 0
+    set columns {}
+    foreach line $lines {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+        set in_macro [expr {$name eq "wls_top"}]
+        continue
+      }
+      if {!$in_macro} continue
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+        continue
+      }
+      if {!$in_obs} continue
+      if {[regexp {^\s*END\s*$} $line]} {
+        set in_obs 0
+        continue
+      }
+      if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
+      if {$layer ne "M6"} continue
+      if {[regexp {^\s*RECT\s+(?:MASK\s+\d+\s+)?(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> x1 y1 x2 y2]} {
+        lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}] x1 y1 x2 y2
+        dict lappend columns [list $x1 $x2] [list $y1 $y2]
+        incr rects
+        continue
+      }
+      error "unparsed line in the M6 obstruction of $::env(LEVEL_TOP_ABSTRACT): [string trim $line]"
+    }
+    if {!$rects} {
+      error "no M6 obstruction of wls_top in $::env(LEVEL_TOP_ABSTRACT)"
+    }
+    set merged {}
+    dict for {span intervals} $columns {
+      set list {}
+      foreach interval [lsort -integer -index 0 $intervals] {
+        lassign $interval lo hi
+        if {[llength $list] && $lo <= [lindex $list end 1]} {
+          lset list end 1 [expr {max($hi, [lindex $list end 1])}]
+        } else {
+          lappend list $interval
+        }
+      }
+      dict set merged $span $list
+    }
+    # Whether sorted, disjoint intervals reach into the open interval lo to hi
+    proc closes {intervals lo hi} {
+      set first 0
+      set last [expr {[llength $intervals] - 1}]
+      while {$first <= $last} {
+        set middle [expr {($first + $last) / 2}]
+        lassign [lindex $intervals $middle] from to
+        if {$to <= $lo} {
+          set first [expr {$middle + 1}]
+        } elseif {$from >= $hi} {
+          set last [expr {$middle - 1}]
+        } else {
+          return 1
+        }
+      }
+      return 0
+    }
+    set corridors 0
+    set closed_over 0
+    set closed_ends 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "wls_slice"} continue
+      set box [$inst getBBox]
+      set transform [$inst getTransform]
+      set over 0
+      set ends 0
+      foreach centre $centres {
+        set point [odb::Point [expr {round($slice_width * $scale / 2)}] $centre]
+        $transform apply $point
+        set y [$point y]
+        set parts [list over [$box xMin] [$box xMax] \
+          end [expr {[$box xMin] - $reach}] [$box xMin] end [$box xMax] [expr {[$box xMax] + $reach}]]
+        set shut {}
+        foreach {part from to} $parts {
+          dict for {span intervals} $merged {
+            lassign $span left right
+            if {$right <= $from || $left >= $to} continue
+            if {[closes $intervals [expr {$y - $reach}] [expr {$y + $reach}]]} {
+              dict set shut $part 1
+            }
+          }
+        }
+        incr corridors
+        if {[dict exists $shut over]} {
+          if {!$over} {
+            set first_over [microns $y]
+          }
+          incr over
+        } elseif {[dict exists $shut end]} {
+          if {!$ends} {
+            set first_end [microns $y]
+          }
+          incr ends
+        }
+      }
+      if {$over} {
+        miss [format "%d reserved M6 corridors over %s are closed in the abstract, the first at y %.3f um" \
+          $over [$inst getName] $first_over]
+      }
+      if {$ends} {
+        miss [format "%d more reserved M6 corridors over %s are closed in the abstract at an end of the slice, the first at y %.3f um" \
+          $ends [$inst getName] $first_end]
+      }
+      incr closed_over $over
+      incr closed_ends $ends
+    }
+    figure reserved_m6_corridors $corridors
+    figure reserved_m6_corridors_closed_over_slice $closed_over
+    figure reserved_m6_corridors_closed_at_end $closed_ends
+    puts "level_checks: $corridors reserved M6 corridors checked against the M6 obstruction of $::env(LEVEL_TOP_ABSTRACT) ($rects rectangles)"
   }
 
   # Pin sides

@@ -186,17 +186,29 @@ foreach {track shift east} $crossings {
 # a chip's own cells and wires would close it. The only way between the ports then
 # leads into the top on one reserved M7 track, along a reserved M6 track over a slice
 # and out on the other, so each net tests one row of slices: a south port pair reaches
-# the R0 row below the spine, a north pair the MX row above it.
+# the R0 row below the spine, a north pair the MX row above it. A net marked outer
+# must take the outermost reserved M6 track of its row: the chip closes M6 over the
+# top between its ports (1 um past each) from the corridor of the next reserved track
+# inwards, a corridor being the track's centre plus and less a wire's half width and
+# spacing, so that only the abstract bounds the outermost track. The tracks lie at
+# y = 14.992 um over the lower row and 258.704 um over the upper one, in the top's
+# frame (integration notes, Reserved routing tracks); they are given here, not read
+# from the abstract, so that the trial judges the abstract against them. The closure
+# has the design rule width of a minimum wire, as the abstract's obstructions have.
 set east_west {
-  south 200 300
-  north 1700 1800
+  south 200 300 any
+  north 1700 1800 any
+  south 790 890 outer
+  north 2200 2300 outer
 }
 if {[info exists ::env(CHIP_TRIAL_EAST_WEST)]} {
   set east_west $::env(CHIP_TRIAL_EAST_WEST)
 }
+set outer_track {south 14.992 north 258.704}
+set m6_corridor 0.048
 set tech [ord::get_db_tech]
 set index 0
-foreach {edge first last} $east_west {
+foreach {edge first last track} $east_west {
   if {![kept across_$index]} {
     incr index
     continue
@@ -209,6 +221,19 @@ foreach {edge first last} $east_west {
   chip_port $net across_${index}_east OUTPUT M7 $x2 $y $port_size
   set gap_y1 [expr {$edge eq "south" ? 0 : $margin + $top_height}]
   set gap_y2 [expr {$edge eq "south" ? $margin : $die_height}]
+  if {$track eq "outer"} {
+    set centre [expr {$margin + [dict get $outer_track $edge]}]
+    set half [expr {$margin + $top_height / 2}]
+    set next [expr {$edge eq "south" ? $centre + $reserved_pitch : $centre - $reserved_pitch}]
+    set closed_y1 [expr {$edge eq "south" ? $next - $m6_corridor : $half}]
+    set closed_y2 [expr {$edge eq "south" ? $half : $next + $m6_corridor}]
+    set m6 [$tech findLayer M6]
+    set closure [odb::dbObstruction_create $block $m6 [ord::microns_to_dbu [expr {$x1 - 1}]] \
+      [ord::microns_to_dbu $closed_y1] [ord::microns_to_dbu [expr {$x2 + 1}]] [ord::microns_to_dbu $closed_y2]]
+    $closure setEffectiveWidth [$m6 getWidth]
+  } elseif {$track ne "any"} {
+    error "east-west net across_$index: track must be any or outer, not $track"
+  }
   foreach name {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [$tech findLayer $name] [ord::microns_to_dbu [expr {$x1 + 1}]] \
       [ord::microns_to_dbu $gap_y1] [ord::microns_to_dbu [expr {$x2 - 1}]] [ord::microns_to_dbu $gap_y2]
@@ -419,9 +444,9 @@ foreach net [$block getNets] {
 # ports (1 um short of each).
 puts $report ""
 puts $report "nets east and west over a slice (y in the top's frame, um)"
-puts $report [format "%-9s %-6s %-22s %-10s %s" net edge "M6 tracks inside the top" "M6 length" "other wire below M7 inside the top"]
+puts $report [format "%-9s %-6s %-6s %-22s %-10s %s" net edge track "M6 tracks inside the top" "M6 length" "other wire below M7 inside the top"]
 set index 0
-foreach {edge first last} $east_west {
+foreach {edge first last track} $east_west {
   set name across_$index
   incr index
   set net [$block findNet $name]
@@ -449,12 +474,15 @@ foreach {edge first last} $east_west {
     set high [tcl::mathfunc::max {*}[lmap interval $intervals {lindex $interval 1}]]
     set row [expr {$centre < [$master getHeight] / 2 ? "south" : "north"}]
     lappend tracks "[microns $centre] ($row row)"
-    if {$high - $low >= $span && $row eq $edge} {
+    set on_track [expr {$track ne "outer" || $centre == [ord::microns_to_dbu [dict get $outer_track $edge]]}]
+    if {$high - $low >= $span && $row eq $edge && $on_track} {
       set spanned 1
     }
   }
   if {!$spanned} {
-    lappend failures "$name has no M6 run over the $edge row of slices between its ports"
+    lappend failures [expr {$track eq "outer" ?
+      "$name has no M6 run over the $edge row of slices between its ports on the outermost reserved track" :
+      "$name has no M6 run over the $edge row of slices between its ports"}]
   }
   set below {}
   dict for {layer length} $inside {
@@ -467,7 +495,7 @@ foreach {edge first last} $east_west {
       incr length [expr {[lindex $interval 1] - [lindex $interval 0]}]
     }
   }
-  puts $report [format "%-9s %-6s %-22s %-10s %s" $name $edge [expr {[llength $tracks] ? [join $tracks ", "] : "none"}] \
+  puts $report [format "%-9s %-6s %-6s %-22s %-10s %s" $name $edge $track [expr {[llength $tracks] ? [join $tracks ", "] : "none"}] \
     [microns $length] [expr {[llength $below] ? [join $below ", "] : "none"}]]
 }
 
