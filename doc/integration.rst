@@ -8,13 +8,15 @@ The core clock ``core_clk`` runs at 943 ps (1.06 GHz) and the fabric clock ``ahb
 runs on commit ``1f98456``, release 1.1, in one clean ``make signoff`` (slice run 11 and
 top run 10) and the two ``--release`` runs that followed it. The top was then laid out
 again with the slices on a 0.192 um grid in y, and its whole run 11 passed on commit
-``2da457c``. The ports and registers are
+``2da457c``; run 12 passed on commit ``c9d089e``, whose hand-off abstract opens the
+reserved M6 tracks' corridors in full, on the same layout. The ports and registers are
 described in the interface description, and the behaviour behind them in the
 specification.
 
-Each figure below names the run that produced it. The top's come from its whole run 11
-and the own checks on commit ``2da457c`` (``runs/own_checks_2da457c.txt``), the slice's
-from its whole run 12, whose layout is release 1.1's.
+Each figure below names the run that produced it. The top's come from its whole runs 11
+and 12, whose figures are equal, and the own checks on commits ``2da457c`` and ``c9d089e``
+(``runs/own_checks_2da457c.txt``, ``runs/own_checks_c9d089e.txt``), the slice's from its
+whole run 12, whose layout is release 1.1's.
 A figure marked
 *estimate* rests on the SRAM's timing and power views, which exist for the typical corner
 only, or on the slices' Liberty views standing in for their netlists.
@@ -150,8 +152,10 @@ routed level and finds no wire of the level on a reserved track.
 Both sets of reserved tracks are for the chip's global routes. The M7 tracks let a route
 cross the block from south to north anywhere, and the M6 tracks let it run east and west
 over a slice, joined to an M7 track by a via where the two cross. The hand-off abstract of
-the top leaves all of them open: M7 is drawn as stripes between the 2,736 reserved tracks,
-and M6 over each slice as stripes between that slice's 518, 4,144 in all. Every other part
+the top leaves all of them open. M7 is drawn as stripes between the 2,736 reserved tracks.
+M6 is open along a corridor for each of the slices' 4,144 reserved tracks (518 a slice):
+the track's centre +- 0.048 um, a minimum-width wire with its spacing on each side, over
+the slice's whole width and 0.048 um past each of its west and east edges. Every other part
 of M1 to M6 is closed, but for a slot at each signal pin one pitch wider than the pin on
 each side and 0.3 um deep. The closed layers and the stripes carry the design rule width
 of a minimum wire, which is what the top draws near its edges and beside the reserved
@@ -161,17 +165,26 @@ The reserved M6 tracks are counted from each slice's own origin, so in the mirro
 row the first one lies 0.016 um below the slice's north edge. The slices sit on a 0.192 um
 grid in y, so in the top's coordinates every reserved M6 track lies on the kit's M6 grid
 (y = 0.016 + 0.064 k): at y = 14.992 + 0.192 k over the lower row and 258.704 - 0.192 k
-over the upper one. ``make level-checks`` checks each of the 4,144 against the top's M6
-tracks. The top uses none of them, because the slice abstract that it was built with
-covers the whole slice with one M6 obstruction. The slice's own hand-off abstract does the
-same, since it serves the level that places the slice.
+over the upper one. The outermost track of each slice lies 0.016 um inside the slice's
+outer edge (at 14.992 and 258.704 um), so its corridor reaches 0.032 um into the top's
+margin, where the top has no M6 metal either. The top uses none of the reserved tracks,
+because the slice abstract that it was built with covers the whole slice with one M6
+obstruction. The slice's own hand-off abstract does the same, since it serves the level
+that places the slice.
+
+``make level-checks`` checks each of the 4,144 tracks against the top's M6 tracks, and
+each corridor against the M6 obstruction of the top's hand-off abstract, over the slice and
+at both ends; the hand-off step stops if any M6 shape of the top, supply or signal, lies in
+a corridor.
 
 A chip route trial (``make chip-trial``) places the top in a small chip on its hand-off
-abstract and routes 16 nets over it on M7, two nets east and west over a slice on the
-reserved M6 tracks, one over each row, and 24 nets to its pins on every edge. The global
-route has no overflow and the router leaves no marker, 15 of the 16 nets cross on reserved
-tracks (three of them with a jog on a reserved M6 track), both east-west nets run on a
-reserved M6 track over their row (y = 15.184 and 258.512), and every pin is reached. The net on the last
+abstract and routes 16 nets over it on M7, four nets east and west over a slice on the
+reserved M6 tracks, two over each row, and 24 nets to its pins on every edge. For two of
+the east-west nets the chip closes M6 over the slice from the second reserved track
+inwards, so that they must take the outermost one. The global route has no overflow and
+the router leaves no marker, 15 of the 16 nets cross on reserved tracks (four of them with
+jogs on reserved M6 tracks), the east-west nets run on reserved M6 tracks over their rows,
+the two outer ones on y = 14.992 and 258.704 um, and every pin is reached. The net on the last
 reserved track, 0.176 um inside the east edge, is routed round the corner instead, which
 is a listed miss. Trials traced it to the chip's global router: the detour appears only
 where the top's east edge lies a few tens of nanometres past a boundary of the router's
@@ -398,8 +411,8 @@ Open items
   command's 40 s guide, which
   makes the gate-level and mutant checks slow. The crossing run alone is about 809,000
   cycles, since both age checks in every bucket need three steps of the ages.
-* ``make ci`` took 37.4 minutes on a clean clone of commit ``8996ffb``, over its 20-minute
-  aim, bound by the top's mutation check.
+* ``make ci`` took 31.5 minutes on a clean clone of commit ``b60baff``, over its 20-minute
+  aim, bound by the top's function checks.
 * The protocol models' progress check runs at one slice and one epoch only.
 
 Hand-off views
@@ -419,8 +432,8 @@ Files                                      Content
 ``lef/wls_top.lef``                        the top's abstract, with its pins by edge and
                                            layer, VDD and VSS pins on M9 under the bumps,
                                            M1 to M6 closed but for the pin slots and the
-                                           slices' reserved M6 tracks, and M7 open on
-                                           every reserved track
+                                           corridors of the slices' reserved M6 tracks,
+                                           and M7 open on every reserved track
 ``lef/wls_slice.lef``                      the slice's abstract
 ``lib/wls_top_{ss,ff,tt}.lib``             timing models, each corner written in a session
 ``lib/wls_slice_{ss,ff,tt}.lib``           of its own, from constraints without the

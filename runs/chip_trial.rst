@@ -231,11 +231,53 @@ routed top passes every net but ``cross_15``, which stays the listed miss above:
 edge of the lower row, and each still crosses the top on reserved M7 tracks. Both runs
 took four threads on cores 8 to 11, a few seconds each.
 
+The outermost reserved M6 track
+-------------------------------
+
+The east-west nets above may take any reserved M6 track, and both took the second of
+their row (15.184 and 258.512 um). Two more nets, ``across_2`` (south edge, reserved M7
+tracks 790 and 890, over ``u_slice2``) and ``across_3`` (north edge, tracks 2,200 and 2,300,
+over ``u_slice7``), are marked outer: the chip closes M6 over the top between their ports,
+1 um past each, from the corridor of the second reserved track of the row inwards, so
+that only the outermost track (14.992 and 258.704 um, given in the trial from the
+integration notes) is left, and only the abstract bounds its corridor. The chip's closure
+has the design rule width of a minimum wire, as the abstract's obstructions have. A pass
+is an M6 run on that track that spans the closed part of the margin. The trial names the
+track of each net in its report.
+
+On the abstract of commit ``d774751`` (``views/wls_top.lef`` of ``762ff44``), whose outermost
+corridors are 0.064 um wide, both fail::
+
+   global route: 60 gcell edges over capacity, overflow 60
+   router markers: 2
+     Short M6                                 2
+   across_2  south  outer  none                   0.000      none
+   across_3  north  outer  none                   0.000      none
+
+On the abstract of commit ``c9d089e`` both pass, and the trial fails on ``cross_15`` only::
+
+   global route: 0 gcell edges over capacity, overflow 0
+   router markers: 0
+   across_0  south  any    15.184 (south row)     18.956     none
+   across_1  north  any    258.512 (north row)    18.572     none
+   across_2  south  outer  14.992 (south row)     17.804     none
+   across_3  north  outer  258.704 (north row)    19.340     none
+
+With the new nets, ``cross_10`` jogs five times on reserved M6 tracks between reserved M7
+tracks (it crossed straight before) and still crosses on them; the trial allows it. A first
+version of the chip's closure, without a design rule width and beginning at the
+outermost corridor's edge, failed on the new abstract too (2 M6 shorts at the die edge, where the router gave
+up). Taken as wide metal, an obstruction next to the corridor's edge wants 0.072 um of
+spacing, so that version may have shut the track itself; which of its two differences
+mattered was not tried. Both runs above took four threads on
+cores 8 to 11, a few seconds each.
+
 Not checked
 -----------
 
 Only 24 of the top's 444 signal pins were routed to, and 16 of the 2,736 reserved tracks
-were used, and 2 of the 4,144 reserved M6 tracks over the slices. The M7 design rule
+were used, and 4 of the 4,144 reserved M6 tracks over the slices (by the east-west nets,
+besides the crossing nets' jogs). The M7 design rule
 width alone, with M1 to M6 as first written, was not tried.
 The supply pins on M9, timing, antennas and the kit's own rule deck were not checked. The
 trial used one router; another may judge the slots and the design rule width

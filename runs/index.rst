@@ -61,6 +61,7 @@ slices on 0.192 um in y    top       routed   0 (+41.3) 0        +6.7      --   
 0.192 um in y, checks      top       partial  0 (+55.3) 0        +5.8      --    0         6,289
 slice sign-off, run 12     slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
 top sign-off, run 11       top       signed   0 (+55.3) 0        +5.8      --    0         6,289
+top sign-off, run 12       top       signed   0 (+55.3) 0        +5.8      --    0         6,289
 ========================== ========= ======== ========= ======== ========= ===== ========= ==========================
 
 Records:
@@ -101,9 +102,13 @@ Records:
   frozen unit, the inputs' window, the mutation draws and the top's layout before and
   after.
 * ``top_reserved_m6.rst``: the slices on a 0.192 um grid in y, so that their reserved M6
-  tracks lie on the top's M6 grid, with the level check that failed before.
+  tracks lie on the top's M6 grid, and the hand-off abstract's corridors along those
+  tracks, opened in full, with the level checks and trial nets that failed before.
 * ``testbench_rated.rst``: the scoreboard's search for a segment's packing order and both
   rates measured at the rated link.
+* Main after release 1.1, on commit ``c9d089e``: ``wls_top_signoff_run12.txt`` and
+  ``own_checks_c9d089e.txt``, the level checks and the chip trial on the abstract with
+  the corridors opened in full, and on the abstract before.
 * Main after release 1.1, on commit ``2da457c``: the excerpts ``wls_slice_signoff_run12.txt``
   (on commit ``a97cf61``, testbench of release 1.1), ``wls_top_signoff_run11.txt``,
   ``wls_slice_functions_2da457c.txt`` and ``own_checks_2da457c.txt``.

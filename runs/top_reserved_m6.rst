@@ -72,6 +72,61 @@ tracker's free-list head to the sealer's filling generation. The 385 more placed
 cells are repair and hold buffers: placement moved with the pins and the spine's rows, and
 no stage was tuned for it.
 
+Corridors in the hand-off abstract
+----------------------------------
+
+On the grid, a reserved track is usable by a chip only where the top's abstract leaves
+its corridor free of M6 obstruction: the track's centre +- 0.048 um, a minimum-width wire
+(0.032 um) with the M6 spacing (0.032 um) on each side. The view stage of commit
+``d774751`` (``flow/scripts/handoff_views.tcl``) clipped each opening to the slice's box and
+closed the margins outside the slices whole. Each slice's outermost reserved track lies
+0.016 um inside its outer edge (y = 14.992 um over the lower row, 258.704 um over the upper
+one), so its opening was 0.064 um: 14.976 to 15.040 um over each lower-row slice and
+258.656 to 258.720 um over each upper-row one. A minimum-width wire on the track touched
+the margin's obstruction. The stage's own check of the top's M6 shapes skipped every shape
+outside a slice's box, and it read only the supply wires (40,072 shapes).
+
+The view stage of commit ``c9d089e`` draws each corridor unclipped, over the slice's whole
+width and 0.048 um past its west and east edges, and closes M6 in columns between the
+corridors' ends, each less the corridors that span it. It checks every M6 shape of the
+top against every corridor: supply and signal wires, and the vias that reach M6, 64,476
+shapes on the routed top, none of them in a corridor. On a scratch copy of the routed top
+with one M6 wire added at x = 50 to 52 um, y = 14.960 um (in the margin, inside the
+outermost corridor of ``u_slice0``), the stage stops::
+
+   Error: handoff_views.tcl, 462 probe_margin M6 wire at 49.984 14.944 52.016 14.976 lies in an open track of a slice
+
+and the stage of commit ``d774751`` writes its abstract from the same copy without an error.
+
+A new section of the level check, ``reserved_corridors``, reads the M6 obstruction of the
+top's hand-off abstract and checks each of the 4,144 corridors over the slice and at its
+two ends apart. On the abstract of commit ``d774751`` (``views/wls_top.lef`` as committed
+in ``762ff44``)::
+
+   level top reserved_m6_corridors 4144
+   level top reserved_m6_corridors_closed_over_slice 8
+   level top reserved_m6_corridors_closed_at_end 4136
+   level_checks: MISS 1 reserved M6 corridors over u_slice0 are closed in the abstract, the first at y 14.992 um
+   level_checks: MISS 517 more reserved M6 corridors over u_slice0 are closed in the abstract at an end of the slice, the first at y 15.184 um
+   ...
+   level_checks: top: 16 misses
+
+The 8 closed over the slice are the outermost tracks; every other track was closed only
+in the 0.048 um past the slice's west and east edges, where the old abstract closed the
+margin whole. On the abstract of commit ``c9d089e``::
+
+   level top reserved_m6_corridors 4144
+   level top reserved_m6_corridors_closed_over_slice 0
+   level top reserved_m6_corridors_closed_at_end 0
+   level_checks: top meets its targets
+
+The chip route trial has two more east-west nets that must take the outermost track of a
+slice in each row (``chip_trial.rst``): both fail on the old abstract and pass on the new
+one. The routed top was not changed: its DEF keeps the checksum ``ea8fb9fe``, and its
+timing models were written again unchanged. All of these ran on the routed top of commit
+``2da457c`` (layout inputs of ``aa70be1``), the level checks with three threads on cores
+12 to 14, the view stage and the trials with four on cores 8 to 11, each within seconds.
+
 Not checked
 -----------
 
