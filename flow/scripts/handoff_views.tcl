@@ -53,10 +53,10 @@ proc interval_minus {intervals cuts} {
 # The abstract as written leaves channels open on M1 to M6 wherever the top has no
 # metal, and a chip router takes them through the block. M1 to M6 are therefore
 # closed over the whole block but for a slot at each pin, one pitch wider than the
-# pin on each side and as deep as the edge band. Over each slice M6 is drawn as
-# stripes that leave the slice's blocked tracks open, and M7 as stripes that leave
-# every blocked track of the top open, for the chip's routes, with the spacing of a neighbouring
-# track on each side. Every closed layer takes the rules of a minimum-width wire,
+# pin on each side and as deep as the edge band. M6 also leaves a corridor open along
+# each of the slices' blocked tracks, over the slice and past both its ends, and M7 is
+# drawn as stripes that leave every blocked track of the top open, for the chip's
+# routes, each with the spacing of a neighbouring track on each side. Every closed layer takes the rules of a minimum-width wire,
 # which is what the top draws near its edges; as wide metal the stripes would shut
 # the open tracks and the slots their pins. The
 # supply pins are the M9 strap pieces under each bump, the rest of the straps an
