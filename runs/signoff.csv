@@ -1,5 +1,5 @@
 name,figure,value
-wls_slice,bench_hot_desc_per_kcycle,500
+wls_slice,bench_hot_desc_per_kcycle,500.2
 wls_slice,bench_result_latency_cycles,13
 wls_slice,bench_spread_desc_per_kcycle,1000
 wls_slice,cell_area_um2,3154.05
@@ -9,7 +9,7 @@ wls_slice,excepted_endpoints,0
 wls_slice,exceptions,2
 wls_slice,hold_slack_ns,0.009027
 wls_slice,period_ns,0.943
-wls_slice,power_mw,23.1077
+wls_slice,power_mw,22.93
 wls_slice,setup_slack_ns,0.027127
 wls_slice,synth_cells,13599
 wls_slice,timed_endpoints,19714

@@ -12,33 +12,38 @@ SRAMs.
 
 ## State of main
 
-Main holds release 1.1 with three changes, none of them in the RTL. The slices now sit
-on a 0.192 um grid in y, so that every M6 track that a slice reserves for the chip lies
-on the kit's M6 track grid in the top's coordinates (`runs/top_reserved_m6.rst`). The
-testbench's scoreboard accepts a segment whose records of several slices are packed in
-any order that keeps each slice's own, and both rates are measured at the rated link
-(`runs/testbench_rated.rst`). The documents state the rated seal count (33), what the
-counters count, the watermark's lag behind the link's acknowledgments and several
-timing details that a port-level checker needs. The slice's layout is untouched (DEF
-`04787966`, GDS `668dac62`), and the top was laid out again with the same scripts.
+Main holds release 1.1 with four changes, none of them in the RTL. The slices sit on a
+0.192 um grid in y, so that every M6 track that a slice reserves for the chip lies on the
+kit's M6 track grid in the top's coordinates, and the top's hand-off abstract leaves each
+of those 4,144 tracks open along its whole corridor, the outermost track of each slice
+included (`runs/top_reserved_m6.rst`). The testbench's scoreboard accepts a segment whose
+records of several slices are packed in any order that keeps each slice's own, and both
+rates are measured at the rated link (`runs/testbench_rated.rst`). The documents state the
+rated seal count (33), what the counters count, the watermark's lag behind the link's
+acknowledgments and several timing details that a port-level checker needs. The slice's
+layout is untouched (DEF `04787966`, GDS `668dac62`). The top was laid out again with the
+same scripts, and the abstract's corridors needed no change to its layout.
 
-The figures below come from commit `2da457c`, built in place (not from a clean checkout)
-with the threads pinned. The top's layout inputs are those of commit `aa70be1`, and its
-final DEF and GDS have the checksums `ea8fb9fe` and `7bebed4b`.
+The top's figures below come from commit `c9d089e`, built in place (not from a clean
+checkout) with the threads pinned. The top's layout inputs are those of commit `aa70be1`,
+and its final DEF and GDS have the checksums `ea8fb9fe` and `7bebed4b`.
 
-* The top's whole run (run 11) ends **SIGNOFF PASS** with 30 checks passed, the lock
-  check among them, on the new testbench.
-* The slice's whole run (run 12, commit `a97cf61`) ends **SIGNOFF PASS** with 29 checks
-  passed. It ran on the testbench of release 1.1, before the testbench change landed.
-  Its function checks then ran again on the new testbench with `--only`: bench,
-  coverage, gatesim, power (22.9 mW) and IR passed, and the mutation check caught 30 of
-  30 and 18 of 20 in control logic. The goals check, which takes the die area from the
-  placement check, passed in a second run with placement
-  (`runs/wls_slice_functions_2da457c.txt`).
-* The own checks passed on the same build: level checks, flat timing and skew, the top's
-  static drop, scan, the four-state reset check, both audits and their broken copies,
-  the watermark's window, and its lag with the lag's broken copy. The chip route trial
-  fails on one net only, as before (`runs/own_checks_2da457c.txt`).
+* The top's whole run (run 12, on commit `c9d089e`) ends **SIGNOFF PASS** with 30 checks
+  passed, the lock check and the comparison of the committed views (the new abstract
+  among them) with the built ones included. Its figures equal those of run 11 on commit
+  `2da457c`, and `runs/signoff.csv` was written unchanged.
+* The slice's whole run (run 13, on commit `c9d089e`, whose slice inputs are release
+  1.1's with the new testbench) ends **SIGNOFF PASS** with 29 checks passed. The
+  mutation check caught 30 of 30 and 18 of 20 in control logic, and the slice's power on
+  the workload with its rated phase is 22.93 mW (23.11 mW on release 1.1's testbench).
+  With that figure for each slice, the top's power is 196.0 mW and its drop 1.79% and
+  1.94% (`--only power,ir` on commit `c9d089e`; run 12 counted 23.11 mW a slice).
+* The own checks passed: the level checks, with the new check of the abstract's
+  corridors, on commit `c9d089e`; flat timing and skew, the top's static drop, scan, the
+  four-state reset check, both audits and their broken copies, the watermark's window,
+  and its lag with the lag's broken copy on commit `2da457c`, whose layout is the same.
+  The chip route trial fails on one net only, as before (`runs/own_checks_c9d089e.txt`,
+  `runs/own_checks_2da457c.txt`).
 * No `make signoff` from a clean checkout and no `--release` run was made for these
   changes, so release 1.1 (below) stays the last release.
 
@@ -74,28 +79,28 @@ it are in `doc/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +55.3 ps; flat hierarchy +21.9 ps | slice run 12; top run 11; `make hier-timing` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +55.3 ps; flat hierarchy +21.9 ps | slice run 13; top run 12; `make hier-timing` |
 | Hold at FF | slack >= 0 | slice +9.0 ps; top +5.8 ps; flat hierarchy +6.4 ps | same runs |
-| Fabric clock | 2.5 ns | met | top run 11 |
-| Spread rate | >= 995 per 1,000 cycles | 1000.0 at the rated point: SEAL_COUNT 33, `link_seg_ready` high, every segment acknowledged good exactly 1,000 cycles after its transfer, 30,000 cycles counted after 3,000 of warm-up (1000.0 at SEAL_COUNT 1 with a link of 6 to 20 cycles) | bench `test=workload_spread`, rated phase; top run 11 |
-| Hot-bucket rate | >= 499.5 per 1,000 cycles | 500.2 at the same rated point (500.0 at SEAL_COUNT 16 with a link of 100 to 400 cycles and negative and duplicate acknowledgments) | bench `test=hot`, rated phase; top run 11 |
+| Fabric clock | 2.5 ns | met | top run 12 |
+| Spread rate | >= 995 per 1,000 cycles | 1000.0 at the rated point: SEAL_COUNT 33, `link_seg_ready` high, every segment acknowledged good exactly 1,000 cycles after its transfer, 30,000 cycles counted after 3,000 of warm-up (1000.0 at SEAL_COUNT 1 with a link of 6 to 20 cycles) | bench `test=workload_spread`, rated phase; top run 12 |
+| Hot-bucket rate | >= 499.5 per 1,000 cycles | 500.2 at the same rated point (500.0 at SEAL_COUNT 16 with a link of 100 to 400 cycles and negative and duplicate acknowledgments) | bench `test=hot`, rated phase; top run 12 |
 | Result latency | <= 14 cycles | 13 | bench `test=latency` |
 | Core clock skew through the hierarchy | <= 100 ps | 24.1 ps at SS and 20.8 ps at FF over all 44,989 register and SRAM clock pins of both levels | `make hier-timing` |
 | Top tree aligned to the slices (plan) | within 20 ps | every slice within 9.8 ps of the top's registers at SS and 5.0 ps at FF; hold across the boundary +18.3 ps out of a slice, +46.0 ps into one at FF | `make hier-timing` |
 | SLVT share per level | <= 35% | 0% at both levels (no SLVT cell is used) | `make level-checks` |
 | Slice utilization (plan's definition) | 52% | 51.77% routed | `make level-checks` |
 | Outline | near 2:1, channels <= 12 um | 525.312 x 273.780 um (1.92:1, 143,820 um2), channels 10.044 um, slice pins on the spine edge only | `make level-checks`; goals in both runs |
-| Reserved M6 tracks over the slices on the kit's grid | every one (statement of work, manufacturability rules) | 4,144 of 4,144 (518 a slice) on the top's M6 tracks; the chip trial routes one net east and west over a slice of each row on them | `make level-checks`; `make chip-trial` |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.31% (VDD) and 0.36% (VSS); top 1.81% and 1.96%; the own analysis of the top reads 0.65% and 0.64% | slice run 12; top run 11; `make top-ir` |
+| Reserved M6 tracks over the slices, on the kit's grid and open to the chip | every one (statement of work, manufacturability rules) | 4,144 of 4,144 (518 a slice) on the top's M6 tracks, and each open in the top's abstract along its whole corridor (centre +- 0.048 um, across the slice and 0.048 um past its ends), the outermost track of each slice included; the chip trial routes two nets east and west over a slice of each row on them, one of each pair on the row's outermost track | `make level-checks`; `make chip-trial` |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.30% (VDD) and 0.35% (VSS); top 1.79% and 1.94% with the slices at run 13's power (1.81% and 1.96% in run 12) | slice run 13; top `--only power,ir`; top run 12 |
 | Size | about 216,000 placed cells | 8 x 19,812 (slice) + 40,326 (top) = 198,822 without taps and fill; the top's split by unit is in the specification, section Size | `make level-checks`, `make top-units` |
-| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Review draws of the top at seeds 3 to 6 on release 1.1's testbench: 26, 26, 27 and 25 of 30, the last under the bar (`runs/watermark_1.1.rst`) | slice: `--only mutants` on the new testbench; top run 11 |
-| Power at the bench's workload (TT) | none | slice 23.1 mW each; top 197.5 mW with the eight slices, of which the top's own logic 12.6 mW, on the workload run with its rated phase | slice run 12; top run 11 |
+| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Review draws of the top at seeds 3 to 6 on release 1.1's testbench: 26, 26, 27 and 25 of 30, the last under the bar (`runs/watermark_1.1.rst`) | slice run 13; top run 12 |
+| Power at the bench's workload (TT) | none | slice 22.9 mW each; top 196.0 mW with the eight slices, of which the top's own logic 12.6 mW, on the workload run with its rated phase | slice run 13; top `--only power,ir` on commit `c9d089e` (197.5 mW in top run 12, with 23.1 mW a slice) |
 | Router markers at the end of the top's detailed route | none | 0 | top route stage (`build/wls_top/logs/6_route.log`) |
 | Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets |
 
-The run excerpts of main are `runs/wls_slice_signoff_run12.txt`,
-`runs/wls_top_signoff_run11.txt`, `runs/wls_slice_functions_2da457c.txt` and
-`runs/own_checks_2da457c.txt`. Those of release 1.1 are `runs/wls_slice_signoff_run11.txt`,
+The run excerpts of main are `runs/wls_slice_signoff_run13.txt`,
+`runs/wls_top_signoff_run12.txt`, `runs/wls_top_power_c9d089e.txt`,
+`runs/own_checks_c9d089e.txt` and `runs/own_checks_2da457c.txt`. Those of release 1.1 are `runs/wls_slice_signoff_run11.txt`,
 `runs/wls_top_signoff_run10.txt`, `runs/wls_slice_release_1f98456.txt`,
 `runs/wls_top_release_1f98456.txt`, `runs/own_checks_1f98456.txt`,
 `runs/audits_1f98456.txt` and `runs/make_signoff_1f98456.txt`.
@@ -117,7 +122,7 @@ netlists, parasitics and constraints stay build products.
 | Folder | Contents |
 |---|---|
 | `gds/` | the top merged with the slices' and cells' layouts; the slice |
-| `lef/` | abstracts of the slice and the top; the top's closes M1 to M6 but for a slot at each pin and the slices' reserved M6 tracks, which it leaves open over each slice, leaves every third M7 track open for the chip's routes, and has its VDD and VSS pins on M9 under the bumps |
+| `lef/` | abstracts of the slice and the top; the top's closes M1 to M6 but for a slot at each pin and a corridor along each of the slices' reserved M6 tracks, over the slice and 0.048 um past its ends, leaves every third M7 track open for the chip's routes, and has its VDD and VSS pins on M9 under the bumps |
 | `lib/` | timing models of both levels at SS, FF and TT, each corner written in a session of its own from constraints without driving cells |
 | `netlist/` | final netlists without and with taps and fill |
 | `spef/` | the extraction of each level; the kit has one set of RC rules, which serves every corner |
@@ -157,24 +162,25 @@ Closed:
   and a checker bound into it sees every input inside that window in the twelve runs of
   the testbench (`make watermark-window`, which fails with a window of 256). Every mutant
   that the draws at the default seed and seeds 3 to 6 placed in it is caught. Its review
-  is rows W1 to W5 of the design review; W2 corrected the interface description's
-  outcome for an acknowledgment in the transfer cycle, which `make tracker-ack` tests.
+  is rows W1 to W5 of the design review, and `make tracker-ack` tests the outcome that
+  the interface description gives for an acknowledgment in its segment's transfer cycle.
 * Both levels from synthesis to GDS with the rule set and a clean audit, and both whole
   sign-off runs and both `--release` runs passing on one commit, from a clean checkout
-  (release 1.1). On main, the top's whole run 11 passes on the new floorplan and
+  (release 1.1). On main, the top's whole run 12 passes on the new floorplan and
   testbench; their figures are recorded in `runs/signoff.csv`.
 * The reserved M6 tracks over the slices (`runs/top_reserved_m6.rst`): the slices sit on
   a 0.192 um grid in y, so all 4,144 lie on the kit's M6 track grid in the top's
-  coordinates. `make level-checks` checks each one against the top's tracks and failed
-  on the floorplan of release 1.1 (every track a quarter pitch off). The chip trial routes
-  a net east and west on a reserved M6 track over a slice of each row, which failed on
-  release 1.1's abstract (61 gcell edges over capacity, two M6 shorts).
+  coordinates, and the top's hand-off abstract leaves each one open along its whole
+  corridor, the outermost track of each slice included. `make level-checks` checks each
+  track against the top's tracks and each corridor against the abstract's M6
+  obstruction, and the hand-off step stops if any M6 shape of the top lies in a corridor.
+  The chip trial routes two nets east and west over a slice of each row on reserved M6
+  tracks, one of each pair on the row's outermost track.
 * The rates at the rated link (`runs/testbench_rated.rst`): both are measured at SEAL_COUNT
   33 with every segment acknowledged 1,000 cycles after its transfer, with every record
   checked. The scoreboard accepts a segment in any packing order that keeps each slice's
   own records in order, found by a search with a budget of 2^20 steps a segment, and a
-  segment that it cannot match fails the run. The rated spread phase failed on the old
-  scoreboard at its first segment.
+  segment that it cannot match fails the run.
 * The watermark's lag behind the link port, 15 cycles for slices 0 to 3 and 14 for slices
   4 to 7, stated in the specification and checked in every cycle of the twelve runs by
   `make watermark-lag`, which fails with bounds of 12 and 11.
@@ -199,17 +205,16 @@ Closed:
   next changes of the RTL are to pass unchanged: both age checks in every bucket, the
   backpressure depth, a waiting completion above 0xF0000, and a scoreboard that passes
   copies of the RTL whose watermark reaches the slices one or two cycles later or whose
-  sealer has one more output stage. The three age mutants that survived release 1.0.1's
-  testbench and the credit-depth mutant are caught. Every mutant that the top's draws at
-  seeds 3 to 6 placed in the watermark, the release tracker or the completion unit is
-  caught or listed with its reason in the specification, section Verification. It is
-  locked from release 1.1 on and passed unchanged on the new watermark. After release 1.1
-  only its top module and scoreboard changed, for the rated point.
+  sealer has one more output stage. It catches the age and credit-depth mutants, and
+  every mutant that the top's draws at seeds 3 to 6 placed in the watermark, the release
+  tracker or the completion unit is caught or listed with its reason in the
+  specification, section Verification. Its top module and scoreboard now also measure the
+  rated point (commit `2da457c`); the rest of it is release 1.0.2's.
 
 Open, and weaknesses:
 
 * The chip route trial on the top's abstract (`make chip-trial`) fails on one of its 16
-  nets over the top (its two east-west nets over the slices pass): the net on the last open M7 track, 0.176 um inside the east edge, is
+  nets over the top (its four east-west nets over the slices pass): the net on the last open M7 track, 0.176 um inside the east edge, is
   globally routed round the corner. Trials traced this to the chip's global router, not
   the abstract: the detour appears only where the top's east edge lies a few tens of
   nanometres past a gcell boundary, and moving the top by one 0.192 um step routes the
@@ -239,28 +244,20 @@ Open, and weaknesses:
   slices' records under random traffic are therefore not checked by any run, and a
   single wrong segment passes the search with odds of about 1.6 x 10^-4
   (`runs/testbench_rated.rst`).
-* The slice's last whole run (run 12) ran on the testbench of release 1.1. Its function
-  checks (bench, coverage, mutants, gatesim, power, IR and goals) ran again on the new
-  testbench with `--only`, not as a whole run.
 * No `make signoff` from a clean checkout and no `--release` run was made after the
   changes since release 1.1.
 * DRC review draws covered 85 of the slice's 120 windows and 557 of the top's
   1,484; the rest were not drawn (`runs/review_draws_1.0.1.rst`).
-* The bench's runs take 56 s together in top run 11 beside that run's other checks (52 s
-  in a bench check alone on three cores, and 70 s in release 1.1's top run 10), over the
-  40 s guide; the rated phases add about 5 s, which
-  makes gatesim and mutants slow. The crossing run sets it (about 809,000 cycles):
+* The bench's runs take 54 s together in top run 12 beside that run's other checks (52 s
+  in a bench check alone on three cores), over the 40 s guide, which makes gatesim and
+  mutants slow; the rated phases take about 5 s of it. The crossing run sets it (about 809,000 cycles):
   checking every bucket for both kinds of age fault takes three steps of the ages,
   3 x 2^18 sequence numbers of real progress at one a cycle.
-* `make ci` took 2,246 s (37.4 minutes) through `.ci/run` on a clean clone of commit
-  `8996ffb` with an empty HOME and the machine otherwise idle, over its 20-minute aim, and
-  the landing of release 1.1's records passed CI in 1,904 s. On the new testbench,
-  `.ci/run` on a clean clone of commit `b60baff` with an empty HOME passed all 12 steps in
-  1,892 s (31.5 minutes), with the machine otherwise idle. At commit `8996ffb` the top's
-  function check set it: its
-  bench built and ran by 707 s, its coverage by 729 s, and its mutation check, which
-  repeats the bench's runs for each of 50 mutants, took the remaining 1,515 s. The slice's
-  ended at 1,335 s; every other step took about a minute.
+* `make ci` is over its 20-minute aim: `.ci/run` on a clean clone of commit `b60baff`, with
+  an empty HOME and the machine otherwise idle, passed all 12 steps in 1,892 s (31.5
+  minutes), and the landing of commit `58fda03` passed CI in 1,818 s. In the first, the
+  top's function checks took the whole 1,892 s and the slice's 1,149 s, every other step
+  under a minute; the mutation check repeats the bench's runs for each of 50 mutants.
 * The progress check of the protocol models (every stamped write completes, no deadlock)
   runs at one slice and one epoch without resets; at two slices its proof does not end
   within the models' five-minute limit.
