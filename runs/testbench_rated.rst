@@ -202,4 +202,32 @@ Check                           Result
 In the top's whole run 11 on commit ``2da457c`` the gate-level runs passed and the
 mutation check caught 29 of 30 and 20 of 20 in control logic; the slice's function checks
 on the same commit passed gate level and caught 30 of 30 and 18 of 20. The review draws
-at further seeds and the Poppy runs were not repeated on this testbench.
+at further seeds and the simulator's runs were not repeated on this testbench then.
+
+Review draws on this testbench
+------------------------------
+
+The top's mutation check ran at seeds 3 and 6 on commit ``c9d089e`` (this testbench, the
+RTL of release 1.1), each with its own ``--out`` and three threads (cores 12 to 14)::
+
+   signoff run signoff/wls_top.toml --only mutants --seed N -j 3 --out build/draws/top_mut_N_c9d
+
+========== ======================= ======================= ======================================
+Draw       All modules (bar 85%)   Control logic (70%)     On release 1.1's testbench
+========== ======================= ======================= ======================================
+seed 3     27 of 30                15 of 20                26 of 30, 15 of 20
+seed 6     **25 of 30, under the   16 of 20                25 of 30, 16 of 20
+           bar**
+========== ======================= ======================= ======================================
+
+Seed 3's survivors are a wildcard bit of way 7, the clock of an unreleased-list entry's
+gate held at 0, the first stage of the core reset synchronizer never reset, bit 4 of an
+unreleased list's read index, ``free_id == i`` held at 0 in the tracker, two turn mutants
+of merge points 2 and 3, and the reset of the core counters held off. The mutant of the
+north head's reset mux that survived on release 1.1's testbench is caught (test=hot).
+Seed 6 keeps the same five survivors among all modules as before: a read-data constant of
+the AHB slave, ``!live[w]`` held at 0 in the placement's changed bits, two entries of a
+slice's unreleased list whose gate loads at the wrong time, and a merge point's turn. The
+draws at seeds 4 and 5 were started and then stopped, unfinished, to free the cores for
+the clean ``make signoff``; they have no result.
+
