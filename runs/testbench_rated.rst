@@ -207,8 +207,9 @@ at further seeds and the simulator's runs were not repeated on this testbench th
 Review draws on this testbench
 ------------------------------
 
-The top's mutation check ran at seeds 3 and 6 on commit ``c9d089e`` (this testbench, the
-RTL of release 1.1), each with its own ``--out`` and three threads (cores 12 to 14)::
+The top's mutation check ran at seeds 3 to 6 on commit ``c9d089e`` (this testbench, the
+RTL of release 1.1), each with its own ``--out`` and three or four threads on cores 8 to
+14, beside other runs::
 
    signoff run signoff/wls_top.toml --only mutants --seed N -j 3 --out build/draws/top_mut_N_c9d
 
@@ -216,6 +217,8 @@ RTL of release 1.1), each with its own ``--out`` and three threads (cores 12 to 
 Draw       All modules (bar 85%)   Control logic (70%)     On release 1.1's testbench
 ========== ======================= ======================= ======================================
 seed 3     27 of 30                15 of 20                26 of 30, 15 of 20
+seed 4     26 of 30                16 of 20                26 of 30, 16 of 20
+seed 5     27 of 30                17 of 20                27 of 30, 17 of 20
 seed 6     **25 of 30, under the   16 of 20                25 of 30, 16 of 20
            bar**
 ========== ======================= ======================= ======================================
@@ -227,7 +230,13 @@ of merge points 2 and 3, and the reset of the core counters held off. The mutant
 north head's reset mux that survived on release 1.1's testbench is caught (test=hot).
 Seed 6 keeps the same five survivors among all modules as before: a read-data constant of
 the AHB slave, ``!live[w]`` held at 0 in the placement's changed bits, two entries of a
-slice's unreleased list whose gate loads at the wrong time, and a merge point's turn. The
-draws at seeds 4 and 5 were started and then stopped, unfinished, to free the cores for
-the clean ``make signoff``; they have no result.
+slice's unreleased list whose gate loads at the wrong time, and a merge point's turn.
+Seeds 4 and 5 have the kinds of survivor that they had before: a write-way bit held at 1
+and an SRAM chip enable, inverted clocks at clock gates, the reset synchronizers' bypass
+and test-mode inputs, unreleased-list gate enables and turn mutants of the merge points.
+In the draw at seed 5 the survivors were not tried for equivalence: the prover was killed
+(exit -9) while the top's whole run and the draw at seed 4 held the memory, and the check
+says so in a note. An untried survivor counts as a survivor, so the figure can only rise
+with the proof. The first start of the draws at seeds 4 and 5 was stopped unfinished to
+free cores; the figures above are from a second start.
 

@@ -93,7 +93,7 @@ it are in `doc/`.
 | Reserved M6 tracks over the slices, on the kit's grid and open to the chip | every one (statement of work, manufacturability rules) | 4,144 of 4,144 (518 a slice) on the top's M6 tracks, and each open in the top's abstract along its whole corridor (centre +- 0.048 um, across the slice and 0.048 um past its ends), the outermost track of each slice included; the chip trial routes two nets east and west over a slice of each row on them, one of each pair on the row's outermost track | `make level-checks`; `make chip-trial` |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.30% (VDD) and 0.35% (VSS); top 1.79% and 1.94% with the slices at run 13's power (1.81% and 1.96% in run 12) | slice run 13; top `--only power,ir`; top run 12 |
 | Size | about 216,000 placed cells | 8 x 19,812 (slice) + 40,326 (top) = 198,822 without taps and fill; the top's split by unit is in the specification, section Size | `make level-checks`, `make top-units` |
-| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Review draws of the top on the new testbench: seed 3 27 of 30, seed 6 25 of 30, under the bar (`runs/testbench_rated.rst`); at seeds 4 and 5 on release 1.1's testbench: 26 and 27 of 30 (`runs/watermark_1.1.rst`) | slice run 13; top run 12 |
+| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Review draws of the top at seeds 3 to 6 on the new testbench: 27, 26, 27 and 25 of 30, the last under the bar (`runs/testbench_rated.rst`) | slice run 13; top run 12 |
 | Power at the bench's workload (TT) | none | slice 22.9 mW each; top 196.0 mW with the eight slices, of which the top's own logic 12.6 mW, on the workload run with its rated phase | slice run 13; top `--only power,ir` on commit `c9d089e` (197.5 mW in top run 12, with 23.1 mW a slice) |
 | Router markers at the end of the top's detailed route | none | 0 | top route stage (`build/wls_top/logs/6_route.log`) |
 | Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets |
@@ -224,8 +224,7 @@ Open, and weaknesses:
   seed passes both bars. Its five survivors are outside the watermark: a read-data
   constant of the AHB slave, the placement's changed bits (a listed kind), two entries of
   a slice's unreleased list that load at the wrong time, and a merge point's turn. None of
-  them has a test (`runs/testbench_rated.rst`, `runs/watermark_1.1.rst`). The draws at
-  seeds 4 and 5 were not repeated on the new testbench.
+  them has a test (`runs/testbench_rated.rst`, `runs/watermark_1.1.rst`).
 * Reachable survivors outside the watermark, tracker and completion unit are not answered
   with a test (`runs/testbench_1.0.2.rst`, `runs/watermark_1.1.rst`): turn mutants of the
   merge points (every draw at seeds 3 to 6), gate enables and clocks of the slices'
