@@ -9,14 +9,18 @@ runs on commit ``1f98456``, release 1.1, in one clean ``make signoff`` (slice ru
 top run 10) and the two ``--release`` runs that followed it. The top was then laid out
 again with the slices on a 0.192 um grid in y, and its whole run 11 passed on commit
 ``2da457c``; run 12 passed on commit ``c9d089e``, whose hand-off abstract opens the
-reserved M6 tracks' corridors in full, on the same layout. The ports and registers are
+reserved M6 tracks' corridors in full, on the same layout. A clean ``make signoff`` of
+commit ``3900e9e`` rebuilt and passed both levels again (slice run 14, top run 13) with the
+same layouts. The ports and registers are
 described in the interface description, and the behaviour behind them in the
 specification.
 
 Each figure below names the run that produced it. The top's come from its whole runs 11
-and 12, whose figures are equal, and the own checks on commits ``2da457c`` and ``c9d089e``
-(``runs/own_checks_2da457c.txt``, ``runs/own_checks_c9d089e.txt``), the slice's from its
-whole run 12, whose layout is release 1.1's.
+to 13, whose timing and size figures are equal, and the own checks on commits
+``2da457c``, ``c9d089e`` and ``3900e9e`` (``runs/own_checks_*.txt``), the slice's from its
+whole runs 12 to 14, whose layout is release 1.1's. Power figures of runs 12 and before
+count 23.11 mW a slice, those of the slice's run 13 and after 22.93 mW, on the workload
+with its rated phase.
 A figure marked
 *estimate* rests on the SRAM's timing and power views, which exist for the typical corner
 only, or on the slices' Liberty views standing in for their netlists.
@@ -105,16 +109,16 @@ levels add, 2.5% is given to the top and 0.5% to the slice.
 ========== =================== ====================== ========================= ====== ======
 Level      Analysis            Sources                Current                   VDD    VSS
 ========== =================== ====================== ========================= ====== ======
-slice      sign-off ir, slice  ideal, over the        the slice's workload      0.31%  0.36%
-           run 12              slice's 37 VDD and 36  power of 23.11 mW
+slice      sign-off ir, slice  ideal, over the        the slice's workload      0.30%  0.35%
+           run 14              slice's 37 VDD and 36  power of 22.93 mW
                                VSS stripes on M6      (estimate)
-top        sign-off ir, top    ideal, at the 990 and  the top's workload        1.81%  1.96%
-           run 11              750 points on the M9   power, with each slice
-                               straps under the pads  drawing 23.11 mW at the
+top        sign-off ir, top    ideal, at the 990 and  the top's workload        1.79%  1.94%
+           run 13              750 points on the M9   power, with each slice
+                               straps under the pads  drawing 22.93 mW at the
                                                       middles of its M6
                                                       stripes (estimate)
-top        ``make top-ir`` on  the same points, at    each slice's 23.11 mW     0.65%  0.64%
-           commit ``2da457c``  0.7 V                  spread over its supply
+top        ``make top-ir`` on  the same points, at    each slice's 22.93 mW     0.65%  0.64%
+           commit ``3900e9e``  0.7 V                  spread over its supply
                                                       pins, and the top's
                                                       cells sharing the other
                                                       12.6 mW alike
@@ -378,15 +382,16 @@ The power is that of the sign-off command's power check, on the final netlist wi
 extracted parasitics, at the typical corner (TT, 0.7 V, 25 C) with ``core_clk`` at 943 ps.
 The activity comes from the testbench's ``test=workload_spread`` run, with random and
 sequential granules at one descriptor a cycle and the link acknowledging within 6 to 20
-cycles. That run is simulated without cell delays, so glitch power is not counted.
+cycles, and its rated phase (SEAL_COUNT 33, every segment acknowledged 1,000 cycles after
+its transfer). That run is simulated without cell delays, so glitch power is not counted.
 
 =========================== ========= ================================================
 Item                        Power     Run
 =========================== ========= ================================================
-one slice                   23.11 mW  slice run 12
-its four SRAMs              19.95 mW  slice run 12
-whole block                 197.5 mW  top run 11, with each slice counted at 23.11 mW
-eight slices                184.9 mW  eight times the slice's figure
+one slice                   22.93 mW  slice run 14
+its four SRAMs              19.95 mW  slice run 14
+whole block                 196.0 mW  top run 13, with each slice counted at 22.93 mW
+eight slices                183.4 mW  eight times the slice's figure
 the top's own cells         12.6 mW   whole block less the slices (13.8 mW in release
                                       1.1)
 =========================== ========= ================================================

@@ -62,6 +62,9 @@ slices on 0.192 um in y    top       routed   0 (+41.3) 0        +6.7      --   
 slice sign-off, run 12     slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
 top sign-off, run 11       top       signed   0 (+55.3) 0        +5.8      --    0         6,289
 top sign-off, run 12       top       signed   0 (+55.3) 0        +5.8      --    0         6,289
+slice sign-off, run 13     slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+slice sign-off, run 14     slice     signed   0 (+27.1) 0        +9.0      0     0         3,154 (51.8%)
+top sign-off, run 13       top       signed   0 (+55.3) 0        +5.8      --    0         6,289
 ========================== ========= ======== ========= ======== ========= ===== ========= ==========================
 
 Records:
@@ -106,7 +109,12 @@ Records:
   tracks, opened in full, with the level checks and trial nets that failed before.
 * ``testbench_rated.rst``: the scoreboard's search for a segment's packing order and both
   rates measured at the rated link.
-* Main after release 1.1, on commit ``c9d089e``: ``wls_top_signoff_run12.txt`` and
+* Main after release 1.1, clean ``make signoff`` of commit ``3900e9e``:
+  ``make_signoff_3900e9e.txt``, ``wls_slice_signoff_run14.txt``, ``wls_top_signoff_run13.txt``
+  and ``own_checks_3900e9e.txt``.
+* Main after release 1.1, in place on commit ``c9d089e``: ``wls_slice_signoff_run13.txt``
+  (the slice on the new testbench), ``wls_top_power_c9d089e.txt`` (the top's power and
+  drop with it), and ``wls_top_signoff_run12.txt`` and
   ``own_checks_c9d089e.txt``, the level checks and the chip trial on the abstract with
   the corridors opened in full, and on the abstract before.
 * Main after release 1.1, on commit ``2da457c``: the excerpts ``wls_slice_signoff_run12.txt``

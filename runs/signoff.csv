@@ -25,7 +25,7 @@ wls_top,exceptions,17
 wls_top,hold_slack_ns,0.005761
 wls_top,max_delays_ns,18.443
 wls_top,period_ns,0.943
-wls_top,power_mw,197.47
+wls_top,power_mw,196.048
 wls_top,setup_slack_ns,0.055344
 wls_top,synth_cells,31831
 wls_top,timed_endpoints,37512

@@ -24,28 +24,27 @@ acknowledgments and several timing details that a port-level checker needs. The 
 layout is untouched (DEF `04787966`, GDS `668dac62`). The top was laid out again with the
 same scripts, and the abstract's corridors needed no change to its layout.
 
-The top's figures below come from commit `c9d089e`, built in place (not from a clean
-checkout) with the threads pinned. The top's layout inputs are those of commit `aa70be1`,
-and its final DEF and GDS have the checksums `ea8fb9fe` and `7bebed4b`.
+The figures below come from a clean `make signoff` of commit `3900e9e`: a fresh clone,
+build/ linked to an empty folder, the threads pinned and the locked limits beside the
+clone. It rebuilt both levels from their sources, ran both whole sign-off runs, every own
+check, both audits on their broken copies and the hand-off views, and printed "every level
+and check passed" after 102 minutes (`runs/make_signoff_3900e9e.txt`). The final DEFs and
+GDS keep their checksums: slice `04787966` and `668dac62`, top `ea8fb9fe` and `7bebed4b`.
 
-* The top's whole run (run 12, on commit `c9d089e`) ends **SIGNOFF PASS** with 30 checks
-  passed, the lock check and the comparison of the committed views (the new abstract
-  among them) with the built ones included. Its figures equal those of run 11 on commit
-  `2da457c`, and `runs/signoff.csv` was written unchanged.
-* The slice's whole run (run 13, on commit `c9d089e`, whose slice inputs are release
-  1.1's with the new testbench) ends **SIGNOFF PASS** with 29 checks passed. The
-  mutation check caught 30 of 30 and 18 of 20 in control logic, and the slice's power on
-  the workload with its rated phase is 22.93 mW (23.11 mW on release 1.1's testbench).
-  With that figure for each slice, the top's power is 196.0 mW and its drop 1.79% and
-  1.94% (`--only power,ir` on commit `c9d089e`; run 12 counted 23.11 mW a slice).
-* The own checks passed: the level checks, with the new check of the abstract's
-  corridors, on commit `c9d089e`; flat timing and skew, the top's static drop, scan, the
-  four-state reset check, both audits and their broken copies, the watermark's window,
-  and its lag with the lag's broken copy on commit `2da457c`, whose layout is the same.
-  The chip route trial fails on one net only, as before (`runs/own_checks_c9d089e.txt`,
-  `runs/own_checks_2da457c.txt`).
-* No `make signoff` from a clean checkout and no `--release` run was made for these
-  changes, so release 1.1 (below) stays the last release.
+* The slice's whole run (run 14) ends **SIGNOFF PASS** with 29 checks passed, the top's
+  (run 13) **SIGNOFF PASS** with 30, the lock check and the comparison of the committed
+  views with the built ones among them in both. They wrote `runs/signoff.csv`; its only
+  change is the top's power, 196.05 mW, now counted with the slice's 22.93 mW on the new
+  testbench.
+* The own checks passed in the same run: the level checks with the check of the abstract's
+  corridors (0 of 4,144 closed), flat timing and skew, scan, the four-state reset check,
+  and both audits on their broken copies (`runs/own_checks_3900e9e.txt`). The top's own
+  drop analysis ran before the top's whole run had written its power; run again after it,
+  it reads 0.65% and 0.64%.
+* The chip route trial (`make chip-trial`, outside `make signoff`) fails on one net only,
+  as before (`runs/own_checks_c9d089e.txt`).
+* No `--release` run was made for these changes, so release 1.1 (below) stays the last
+  release.
 
 ## Release 1.1
 
@@ -79,11 +78,11 @@ it are in `doc/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +55.3 ps; flat hierarchy +21.9 ps | slice run 13; top run 12; `make hier-timing` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps, slack >= 0 | slice +27.1 ps; top +55.3 ps; flat hierarchy +21.9 ps | slice run 14; top run 13; `make hier-timing` |
 | Hold at FF | slack >= 0 | slice +9.0 ps; top +5.8 ps; flat hierarchy +6.4 ps | same runs |
-| Fabric clock | 2.5 ns | met | top run 12 |
-| Spread rate | >= 995 per 1,000 cycles | 1000.0 at the rated point: SEAL_COUNT 33, `link_seg_ready` high, every segment acknowledged good exactly 1,000 cycles after its transfer, 30,000 cycles counted after 3,000 of warm-up (1000.0 at SEAL_COUNT 1 with a link of 6 to 20 cycles) | bench `test=workload_spread`, rated phase; top run 12 |
-| Hot-bucket rate | >= 499.5 per 1,000 cycles | 500.2 at the same rated point (500.0 at SEAL_COUNT 16 with a link of 100 to 400 cycles and negative and duplicate acknowledgments) | bench `test=hot`, rated phase; top run 12 |
+| Fabric clock | 2.5 ns | met | top run 13 |
+| Spread rate | >= 995 per 1,000 cycles | 1000.0 at the rated point: SEAL_COUNT 33, `link_seg_ready` high, every segment acknowledged good exactly 1,000 cycles after its transfer, 30,000 cycles counted after 3,000 of warm-up (1000.0 at SEAL_COUNT 1 with a link of 6 to 20 cycles) | bench `test=workload_spread`, rated phase; top run 13 |
+| Hot-bucket rate | >= 499.5 per 1,000 cycles | 500.2 at the same rated point (500.0 at SEAL_COUNT 16 with a link of 100 to 400 cycles and negative and duplicate acknowledgments) | bench `test=hot`, rated phase; top run 13 |
 | Result latency | <= 14 cycles | 13 | bench `test=latency` |
 | Core clock skew through the hierarchy | <= 100 ps | 24.1 ps at SS and 20.8 ps at FF over all 44,989 register and SRAM clock pins of both levels | `make hier-timing` |
 | Top tree aligned to the slices (plan) | within 20 ps | every slice within 9.8 ps of the top's registers at SS and 5.0 ps at FF; hold across the boundary +18.3 ps out of a slice, +46.0 ps into one at FF | `make hier-timing` |
@@ -91,16 +90,19 @@ it are in `doc/`.
 | Slice utilization (plan's definition) | 52% | 51.77% routed | `make level-checks` |
 | Outline | near 2:1, channels <= 12 um | 525.312 x 273.780 um (1.92:1, 143,820 um2), channels 10.044 um, slice pins on the spine edge only | `make level-checks`; goals in both runs |
 | Reserved M6 tracks over the slices, on the kit's grid and open to the chip | every one (statement of work, manufacturability rules) | 4,144 of 4,144 (518 a slice) on the top's M6 tracks, and each open in the top's abstract along its whole corridor (centre +- 0.048 um, across the slice and 0.048 um past its ends), the outermost track of each slice included; the chip trial routes two nets east and west over a slice of each row on them, one of each pair on the row's outermost track | `make level-checks`; `make chip-trial` |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.30% (VDD) and 0.35% (VSS); top 1.79% and 1.94% with the slices at run 13's power (1.81% and 1.96% in run 12) | slice run 13; top `--only power,ir`; top run 12 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.30% (VDD) and 0.35% (VSS); top 1.79% and 1.94%; the own analysis of the top reads 0.65% and 0.64% | slice run 14; top run 13; `make top-ir` after them |
 | Size | about 216,000 placed cells | 8 x 19,812 (slice) + 40,326 (top) = 198,822 without taps and fill; the top's split by unit is in the specification, section Size | `make level-checks`, `make top-units` |
-| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Review draws of the top at seeds 3 to 6 on the new testbench: 27, 26, 27 and 25 of 30, the last under the bar (`runs/testbench_rated.rst`) | slice run 13; top run 12 |
-| Power at the bench's workload (TT) | none | slice 22.9 mW each; top 196.0 mW with the eight slices, of which the top's own logic 12.6 mW, on the workload run with its rated phase | slice run 13; top `--only power,ir` on commit `c9d089e` (197.5 mW in top run 12, with 23.1 mW a slice) |
+| Mutants caught | >= 26 of 30, and >= 14 of 20 in control logic | slice 30 of 30, control 18 of 20; top 29 of 30, control 20 of 20. Review draws of the top at seeds 3 to 6 on the new testbench: 27, 26, 27 and 25 of 30, the last under the bar (`runs/testbench_rated.rst`) | slice run 14; top run 13 |
+| Power at the bench's workload (TT) | none | slice 22.9 mW each; top 196.0 mW with the eight slices, of which the top's own logic 12.6 mW, on the workload run with its rated phase | slice run 14; top run 13 |
 | Router markers at the end of the top's detailed route | none | 0 | top route stage (`build/wls_top/logs/6_route.log`) |
 | Result of the audit | clean at both levels | clean at both levels; each fails on a deliberately broken copy | `make slice-audit`, `make top-audit` and their `-broken` targets |
 
-The run excerpts of main are `runs/wls_slice_signoff_run13.txt`,
-`runs/wls_top_signoff_run12.txt`, `runs/wls_top_power_c9d089e.txt`,
-`runs/own_checks_c9d089e.txt` and `runs/own_checks_2da457c.txt`. Those of release 1.1 are `runs/wls_slice_signoff_run11.txt`,
+The run excerpts of main are `runs/make_signoff_3900e9e.txt`,
+`runs/wls_slice_signoff_run14.txt`, `runs/wls_top_signoff_run13.txt` and
+`runs/own_checks_3900e9e.txt` from the clean `make signoff`, and
+`runs/own_checks_c9d089e.txt` (the chip trial, and the checks of the abstract on the
+abstract before). The in-place runs before it are `runs/wls_top_signoff_run12.txt`,
+`runs/wls_slice_signoff_run13.txt` and `runs/wls_top_power_c9d089e.txt`. Those of release 1.1 are `runs/wls_slice_signoff_run11.txt`,
 `runs/wls_top_signoff_run10.txt`, `runs/wls_slice_release_1f98456.txt`,
 `runs/wls_top_release_1f98456.txt`, `runs/own_checks_1f98456.txt`,
 `runs/audits_1f98456.txt` and `runs/make_signoff_1f98456.txt`.
@@ -166,8 +168,8 @@ Closed:
   the interface description gives for an acknowledgment in its segment's transfer cycle.
 * Both levels from synthesis to GDS with the rule set and a clean audit, and both whole
   sign-off runs and both `--release` runs passing on one commit, from a clean checkout
-  (release 1.1). On main, the top's whole run 12 passes on the new floorplan and
-  testbench; their figures are recorded in `runs/signoff.csv`.
+  (release 1.1), and again in a clean `make signoff` of main at commit `3900e9e`, on the
+  new floorplan and testbench; the figures are recorded in `runs/signoff.csv`.
 * The reserved M6 tracks over the slices (`runs/top_reserved_m6.rst`): the slices sit on
   a 0.192 um grid in y, so all 4,144 lie on the kit's M6 track grid in the top's
   coordinates, and the top's hand-off abstract leaves each one open along its whole
@@ -243,11 +245,11 @@ Open, and weaknesses:
   slices' records under random traffic are therefore not checked by any run, and a
   single wrong segment passes the search with odds of about 1.6 x 10^-4
   (`runs/testbench_rated.rst`).
-* No `make signoff` from a clean checkout and no `--release` run was made after the
-  changes since release 1.1.
+* No `--release` run was made after the changes since release 1.1; main's last clean
+  `make signoff` is that of commit `3900e9e`.
 * DRC review draws covered 85 of the slice's 120 windows and 557 of the top's
   1,484; the rest were not drawn (`runs/review_draws_1.0.1.rst`).
-* The bench's runs take 54 s together in top run 12 beside that run's other checks (52 s
+* The bench's runs take 54 s together in top run 13 beside that run's other checks (52 s
   in a bench check alone on three cores), over the 40 s guide, which makes gatesim and
   mutants slow; the rated phases take about 5 s of it. The crossing run sets it (about 809,000 cycles):
   checking every bucket for both kinds of age fault takes three steps of the ages,
