@@ -416,7 +416,7 @@ Open items
   command's 40 s guide, which
   makes the gate-level and mutant checks slow. The crossing run alone is about 809,000
   cycles, since both age checks in every bucket need three steps of the ages.
-* ``make ci`` took 31.5 minutes on a clean clone of commit ``b60baff``, over its 20-minute
+* ``make ci`` took 35.1 minutes on a clean clone of commit ``e6ac31d``, over its 20-minute
   aim, bound by the top's function checks.
 * The protocol models' progress check runs at one slice and one epoch only.
 

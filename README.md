@@ -254,11 +254,11 @@ Open, and weaknesses:
   mutants slow; the rated phases take about 5 s of it. The crossing run sets it (about 809,000 cycles):
   checking every bucket for both kinds of age fault takes three steps of the ages,
   3 x 2^18 sequence numbers of real progress at one a cycle.
-* `make ci` is over its 20-minute aim: `.ci/run` on a clean clone of commit `b60baff`, with
-  an empty HOME and the machine otherwise idle, passed all 12 steps in 1,892 s (31.5
-  minutes), and the landing of commit `58fda03` passed CI in 1,818 s. In the first, the
-  top's function checks took the whole 1,892 s and the slice's 1,149 s, every other step
-  under a minute; the mutation check repeats the bench's runs for each of 50 mutants.
+* `make ci` is over its 20-minute aim: `.ci/run` on a clean clone of commit `e6ac31d`,
+  with an empty HOME and the machine otherwise idle, passed all 12 steps in 2,109 s (35.1
+  minutes), and the landing of commit `58fda03` passed CI in 1,818 s. The top's function
+  checks took 2,108 s of it and the slice's 1,563 s, every other step under a minute; the
+  mutation check repeats the bench's runs for each of 50 mutants.
 * The progress check of the protocol models (every stamped write completes, no deadlock)
   runs at one slice and one epoch without resets; at two slices its proof does not end
   within the models' five-minute limit.
